@@ -173,13 +173,15 @@ Pipeline
 ^^^^^^^^
 
 The ``dead_time_corrector`` takes one bin a cycle and returns its result
-exactly 9 cycles later. A bin presented with ``valid`` in cycle k leaves with
-``result_valid`` in cycle k + 9, with its ``last`` flag.
+exactly 10 cycles later. A bin presented with ``valid`` in cycle k leaves with
+``result_valid`` in cycle k + 10, with its ``last`` flag.
 
 Each multiplier is split into slices of one operand, 7 to 9 bits wide, and
 the slices are added in the following stage together with the rounding
 constant. No stage then holds more than a narrow multiplier and its
-carry-propagate adder. The interpolation is subtracted from e ln 2 minus the
+carry-propagate adder. The table is read over two stages, because the whole
+512-entry table in one cycle missed the clock on its decode wires after
+routing (``runs/routing_gap_blockage.rst``). The interpolation is subtracted from e ln 2 minus the
 table value in the same sum that adds its slices. That sum carries 23 more
 fraction bits than z and adds 2^22 - 1 in place of the rounding constant
 2^22, so its upper 36 bits equal e ln 2 minus the table value minus the
@@ -197,16 +199,18 @@ rounded interpolation, exactly as in the model.
    * - 3
      - add the four partial products, select m and form e
    * - 4
-     - read the table, form e ln 2
+     - read the four quarters of the table at the lower 7 index bits
    * - 5
-     - multiply the slope by the upper 8, middle 8 and lower 7 offset bits, form e ln 2 minus the table value
+     - select the quarter by the upper 2 index bits, form e ln 2
    * - 6
-     - subtract the rounded interpolation, form z
+     - multiply the slope by the upper 8, middle 8 and lower 7 offset bits, form e ln 2 minus the table value
    * - 7
-     - multiply P by the four 9-bit slices of z
+     - subtract the rounded interpolation, form z
    * - 8
-     - add the partial products and round to 24.8
+     - multiply P by the four 9-bit slices of z
    * - 9
+     - add the partial products and round to 24.8
+   * - 10
      - saturate and apply the zero and n >= P cases
 
 .. list-table:: ``dead_time_corrector`` ports

@@ -24,29 +24,49 @@ def render_rom():
     index_bits = correction.TABLE_INDEX_BITS
     entry_bits = correction.ENTRY_BITS
     digits = (entry_bits + 3) // 4
+    quarter_bits = index_bits - 2
+    quarter_size = 1 << quarter_bits
+    table = list(entries())
     lines = [
         "// Natural logarithm table",
         f"// {NOTICE}",
         "",
         "module ln_table (",
+        "  input  logic clk,",
         f"  input  logic [{index_bits - 1}:0] index,",
         f"  output logic [{correction.VALUE_BITS - 1}:0] value,",
         f"  output logic [{correction.SLOPE_BITS - 1}:0] slope",
         ");",
         "",
+        f"  logic [{entry_bits - 1}:0] quarter_entry [4];",
+        f"  logic [{entry_bits - 1}:0] quarter_held [4];",
+        "  logic [1:0] quarter;",
         f"  logic [{entry_bits - 1}:0] entry;",
         "",
-        f"  assign value = entry[{entry_bits - 1}:{correction.SLOPE_BITS}];",
-        f"  assign slope = entry[{correction.SLOPE_BITS - 1}:0];",
-        "",
+        "  // Read the four quarters in parallel",
         "  always_comb begin",
-        "    case (index)",
+        f"    case (index[{quarter_bits - 1}:0])",
     ]
-    for index, entry in enumerate(entries()):
-        lines.append(f"      {index_bits}'d{index}: entry = {entry_bits}'h{entry:0{digits}x};")
+    for row in range(quarter_size):
+        lines.append(f"      {quarter_bits}'d{row}: begin")
+        for part in range(4):
+            entry = table[part * quarter_size + row]
+            lines.append(f"        quarter_entry[{part}] = {entry_bits}'h{entry:0{digits}x};")
+        lines.append("      end")
     lines += [
         "    endcase",
         "  end",
+        "",
+        "  // Hold the quarters for the select in the next cycle.",
+        "  // The whole table in one cycle missed the clock on its long decode wires.",
+        "  always_ff @(posedge clk) begin",
+        "    quarter_held <= quarter_entry;",
+        f"    quarter <= index[{index_bits - 1}:{quarter_bits}];",
+        "  end",
+        "",
+        "  assign entry = quarter_held[quarter];",
+        f"  assign value = entry[{entry_bits - 1}:{correction.SLOPE_BITS}];",
+        f"  assign slope = entry[{correction.SLOPE_BITS - 1}:0];",
         "",
         "endmodule",
     ]

@@ -18,7 +18,7 @@ module dead_time_corrector (
   output logic        busy
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 10;
 
   // ln 2 with 32 fraction bits, equal to the table's last knot
   localparam logic [31:0] LN2 = 32'd2977044472;
@@ -44,6 +44,9 @@ module dead_time_corrector (
   logic [4:0]  exponent;
   logic [31:0] table_value_next;
   logic [22:0] table_slope_next;
+
+  logic [22:0] table_offset_early;
+  logic [4:0]  table_exponent;
 
   logic [31:0] table_value;
   logic [22:0] table_slope;
@@ -126,18 +129,25 @@ module dead_time_corrector (
     exponent <= product_lead + local_shift - 5'd20 - {4'd0, product_top};
   end
 
-  // Read the table and form e ln 2
+  // Read the table over two cycles
   ln_table u_ln_table (
+    .clk   (clk),
     .index (mantissa[31:23]),
     .value (table_value_next),
     .slope (table_slope_next)
   );
 
   always_ff @(posedge clk) begin
+    table_offset_early <= mantissa[22:0];
+    table_exponent <= exponent;
+  end
+
+  // Select the table entry and form e ln 2
+  always_ff @(posedge clk) begin
     table_value <= table_value_next;
     table_slope <= table_slope_next;
-    table_offset <= mantissa[22:0];
-    exponent_term <= exponent * LN2;
+    table_offset <= table_offset_early;
+    exponent_term <= table_exponent * LN2;
   end
 
   // Multiply the slope by three slices of the offset, take the table value from e ln 2
