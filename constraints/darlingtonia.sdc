@@ -64,8 +64,21 @@ set_case_analysis [expr {$mode eq "scan_shift" ? 1 : 0}] $scan_enable_pin
 # TAP's request ANDed with the test_mode pad), so the flops never select scan data, and sign-off's
 # equivalence check proves the netlist with test_mode at 0 equal to the RTL, which has no scan
 # paths. Hold on these pins stays checked in every mode.
+# Only paths within one clock are cut, so the scan paths that cross between the clk and ADC
+# trees through a lockup latch keep the crossing's bound below.
 if {$mode ne "scan_shift"} {
-  set_false_path -setup -to [get_pins -hierarchical */SCD]
+  set_false_path -setup -from [get_clocks clk] \
+    -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == SCD"]
+  if {$functional} {
+    set_false_path -setup -from [get_clocks adc_clk] \
+      -to [get_pins -of_objects [all_registers -clock adc_clk -edge_triggered] -filter "name == SCD"]
+
+    # Bound the scan-in pins at the chain heads. They are sample pins timed against adc_clk here,
+    # so the 4.8 ns crossing bound would count the sample window and the input pad against a
+    # path that the scan enable holds off.
+    set_max_delay -ignore_clock_latency -from [get_ports {adc_data[*]}] \
+      -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == SCD"] 9.0
+  }
 }
 
 # Board
@@ -114,8 +127,10 @@ if {$functional} {
   set_false_path -hold -to [get_ports ro_clk]
 } else {
   # Tester budget: scan-out on ro_data[7:0] and the other readout pins are strobed 10 ns
-  # before the next clk edge in shift and 4 ns before it in capture.
-  set strobe [expr {$mode eq "scan_shift" ? 10.0 : 4.0}]
+  # before the next clk edge in shift. In capture the tester compares them only at the end of
+  # the cycle, 1 ns before the next clk edge, because the pin follows the whole clk tree and the
+  # 16 mA pad into 5 pF.
+  set strobe [expr {$mode eq "scan_shift" ? 10.0 : 1.0}]
   set_output_delay -clock clk -max $strobe [get_ports {ro_data[*] ro_valid ro_last ro_clk}]
   set_output_delay -clock clk -min 0.0 [get_ports {ro_data[*] ro_valid ro_last ro_clk}]
 }
