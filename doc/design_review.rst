@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The end-of-accumulation latency table added up to 30 to 33 cycles, not 27, because it left out a FIFO-empty cycle, the forwarding register, the wait for the ``ro_clk`` phase and the second word of bin 0.
      - serious
      - The span is defined from the ADC launch of the marker's word to the ``ro_clk`` edge that samples bin 0's second word, and stages were recovered (pad sampling writes the FIFO, end-of-accumulation in the mapper, one readout mux level, rounding in the output register). Worst case 27, 28 with a bank count that is not a power of two.
-     - ``test=workload``: FIGURE ``eoa_latency_cycles`` over the marker at 32 phases of ``adc_clk`` against ``clk``, which includes a FIFO-empty cycle at the marker (28 at nine banks), held to 32 by the limits
+     - ``test=workload``: FIGURE ``eoa_latency_cycles`` over the marker at 32 phases of ``adc_clk`` against ``clk``, which includes a FIFO-empty cycle at the marker (30 at nine banks with the ten-stage corrector), held to 32 by the limits
    * - 5
      - A level start bit in the TCK domain restarts March C- after any later ``rst_n``. Functional accesses next to a BIST_EN edge break the datasheet's rule. A BIST clock from a gated net is timed from the wrong edge.
      - serious

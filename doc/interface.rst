@@ -324,12 +324,14 @@ BIST runs March C- on every bank at once: write 0 everywhere, then ascending rea
 2. Select BIST_CTRL and shift in 1. Update-DR requests the start.
 3. Select BIST_STATUS and shift until done reads 1. Pass = 1 means every bank passed; otherwise the fail bits name the failing banks.
 
-A request while the part is not idle is refused: done reads 1, refused reads 1 and pass reads 0. A request is taken once, and neither reset alone starts BIST again. ``rst_n`` aborts a running BIST and clears its result. The banks hold zeros after a BIST that passes, and every START clears them in any case.
+A request while the part is not idle is refused: done reads 1, refused reads 1 and pass reads 0. A request is taken once, and neither reset alone starts BIST again. ``rst_n`` aborts a running BIST and clears its result. Done reaches TCK through a two-stage synchronizer, so for up to two TCK edges after ``rst_n`` a capture of BIST_STATUS can still read done = 1 with pass and every fail bit 0. Wait two TCK cycles after a reset before you read the status. The banks hold zeros after a BIST that passes, and every START clears them in any case.
 
 Scan test
 ---------
 
 With ``test_mode`` = 1 the ADC-domain logic runs from ``clk``, the reset synchronizers pass ``rst_n`` straight through, and clock gates are held open while the scan enable is set. Load IR SCAN and shift in 1 to set the scan enable, then shift the eight chains at up to 20 MHz on ``clk``, with scan-in on ``adc_data[7:0]`` and scan-out on ``ro_data[7:0]``. Shift 0 into SCAN for the capture cycles, which may run at 103 MHz.
+
+The scan enable passes from the TCK domain to ``clk`` without a synchronizer, so ``clk`` must be stopped while the TAP updates SCAN. Hold ``rst_n`` steady through the capture pulses and ``trst_n`` high for the whole pattern set, because in test mode both reach their registers directly. The tester strobes scan-out 10 ns before the next ``clk`` edge at the pin in shift. In capture it compares the outputs 1 ns before the next ``clk`` edge, because an output follows the whole clock tree and the 16 mA pad into the board's 5 pF.
 
 Where requests meet
 -------------------

@@ -219,20 +219,20 @@ The end-of-accumulation latency runs from the ``adc_clk`` edge on which the ADC 
    * - readout mux with P - n
      - 1
      - 15.03
-   * - corrector, nine stages as the correction section gives them
-     - 9
-     - 24.03
+   * - corrector, ten stages as the correction section gives them
+     - 10
+     - 25.03
    * - output register, wait for the ``ro_clk`` falling phase
      - 2
-     - 26.03
+     - 27.03
    * - half an ``ro_clk`` period to the sampling edge, pad and tree delay
      - 1.1
-     - 27.13
+     - 28.13
    * - second word of bin 0
      - 2
-     - 29.13
+     - 30.13
 
-The worst case is 30 cycles at nine banks (29 for a bank count that is a power of two) against the FPGA's limit of 32. The plan's table gave 27. The sequencer's registered issue and the corrector's ninth stage, which was added for timing margin, cost one cycle each. Any stage added later must be paid for in this table. The bench measures the span as ``eoa_latency_cycles`` over 32 phases of the marker against ``clk`` and finds 28 at nine banks.
+The worst case is 31 cycles at nine banks (30 for a bank count that is a power of two) against the FPGA's limit of 32. The plan's table gave 27. The sequencer's registered issue, the corrector's ninth stage, which was added for timing margin, and its tenth, which splits the table read after the routed layout missed the clock there, cost one cycle each. Any stage added later must be paid for in this table. The bench measures the span as ``eoa_latency_cycles`` over 32 phases of the marker against ``clk`` and finds 30 at nine banks.
 
 Throughput
 ----------
@@ -266,13 +266,15 @@ Pads and floorplan
      - 2 core pairs, 1 I/O pair
      - 13
 
-The board fixes the data flow: the ADC is on the west and the FPGA on the east. The die is a rectangle taller than it is wide. For the first runs the core is 2,000 x 2,830 um inside a die of 2,700 x 3,530 um, with the pad cells 140 um inside the die edge (bond pad and seal ring) and the core 350 um inside it. A pad cell is 80 um wide, so the west edge needs 28 x 80 = 2,240 um of the 3,530 - 2 x 320 = 2,890 um between the corner cells. The final size is set at RTL freeze from 53% utilization, where utilization is the area of standard cells and macros over the core area.
+The board fixes the data flow: the ADC is on the west and the FPGA on the east. The die is a rectangle taller than it is wide, with the pad cells 140 um inside the die edge (bond pad and seal ring) and the core 350 um inside it. The outline was set at RTL freeze from 53% utilization, where utilization is the area of the synthesized standard cells and the macros over the core area. The synthesized netlist of the frozen RTL holds 465,473 um2 of standard cells and nine macros of 685.49 x 385.37 um (2,377,506 um2), so 53% needs 5.36 mm2 of core. The strip stack fixes the core's width at 1,700 um (two macros and their 60 um gap take 1,431 um, with 190 um to the west and 79 um to the east), and the height follows as 3,160 um. The core is therefore 1,700 x 3,160 um (52.9%), and the die is 2,400 x 3,860 um, or 9,264,000 um2. A pad cell is 80 um wide, so the west edge needs 28 x 80 = 2,240 um of the 3,860 - 2 x 320 = 3,220 um between the corner cells, and the 17 slots of the north and south pad orders at a 100 um pitch fit in the 1,760 um between theirs. Repair, the clock trees and scan flops raise the placed utilization above the synthesized figure (``runs/runs.csv``).
 
-The macros stand in four horizontal strips of two, with their pin edges facing. From north to south the strips are N1 (pins down, R0), channel A, N2 (pins up, MX), a 100 um gap, S2 (pins down), channel B and S1 (pins up). A macro is 685.49 x 385.37 um, so the stack is 4 x 385.37 + 2 x 200 + 100 = 2,041 um high, leaving about 395 um north and south of it in the 2,830 um core for the control units. Channels A and B are at least 200 um high and hold the ``bank_update`` logic of their four banks along the pin edges, banks 0 to 3 in channel A and 4 to 7 in channel B. A 200 um channel has about 830 horizontal tracks on Metal1 to Metal5 against about 200 nets. The two macros of a strip stand 60 um apart, and that gap carries the clock trunk, the BIST broadcast and vertical power. The strip is 2 x 685.49 + 60 = 1,431 um wide and sits 330 um from the core's west edge, leaving about 240 um to the east edge.
+The macros stand in horizontal strips of two, with their pin edges facing. At nine banks there are five strips. From north to south they are N1 (banks 0 and 1, pins down, R0), channel A, N2 (banks 2 and 3, pins up, MX), a 100 um gap, S2 (banks 4 and 5, pins down), channel B, S1 (banks 6 and 7, pins up), and bank 8 alone, pins up, below a channel of its own. The stack is 5 x 385.37 + 3 x 200 + 100 = 2,627 um high, which leaves bands of 265 um north and south of it for the control units. Each channel is 200 um high and holds the ``bank_update`` logic of its banks along the pin edges. A 200 um channel has about 830 horizontal tracks on Metal1 to Metal5 against about 200 nets. The two macros of a strip stand 60 um apart, and that gap carries clock buffers, the BIST broadcast and vertical power, with a partial blockage that lets logic take a fifth of it.
 
-The west column holds ``adc_capture`` and ``sample_fifo`` at mid-height, then ``front_end``, ``bin_mapper`` and ``bank_steering``, feeding both channels from their west ends. The east column holds the last level of ``readout_mux``, ``dead_time_corrector`` and ``readout_serializer``, next to the readout pads. ``spi_slave`` and ``register_file`` sit in the north band near the SPI pads, and ``jtag_tap``, ``mbist_controller`` and ``test_control`` in the south band near the JTAG pads. The north and south core supply pairs are placed on the western half of their edges, because the west edge has no core pads.
+The 100 um gap between the two strip pairs lies between the backs of N2 and S2, away from every pin edge. Its rows are covered by fixed filler cells until the clock tree stage, so that the placers put no logic there, because a cell there would be a strip's height from its macro's pins. The tree's buffers and the timing repairs may then use the gap, which keeps a branch point between N2 and S2 from being moved past one of them.
 
-For 6, 7, 9 or 10 banks the same script places strips of two from the macros that it finds, pairs facing strips across shared channels, and gives a lone strip a channel of its own. At nine banks, as built, the fifth strip holds bank 8 alone, pins up, below a channel of its own under S1, and the core is 2,000 x 3,200 um in a die of 2,700 x 3,900 um, because five strips and three channels stack to about 2,630 um. The 100 um gap between the two strip pairs lies between the backs of N2 and S2, away from every pin edge, and carries a placement blockage, because a cell placed there would be a strip's height from its macro's pins.
+The west column holds ``adc_capture`` and ``sample_fifo`` at mid-height, then ``front_end``, ``bin_mapper`` and ``bank_steering``, feeding the channels from their west ends. The readout serializer sits next to the readout pads on the east edge. The corrector and the last level of ``readout_mux`` are left to the placer, which spreads them over the channels and bands east of the banks. ``spi_slave`` and ``register_file`` sit in the north band near the SPI pads, and ``jtag_tap``, ``mbist_controller`` and ``test_control`` in the south band near the JTAG pads. The north and south core supply pairs are placed on the western half of their edges, because the west edge has no core pads.
+
+For 6, 7, 8 or 10 banks the same script places strips of two from the macros that it finds, pairs facing strips across shared channels, and gives a lone strip a channel of its own.
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so every west-to-east bus runs in a channel or around the strips.
 
@@ -286,7 +288,7 @@ The power workload is the bench's sustained run at the highest arrival rate that
 Test
 ----
 
-Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. No chain ends on a synchronizer's first stage. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period.
+Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. No chain ends on a synchronizer's first stage. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period. In capture the inputs keep the functional window (1.0 to 4.5 ns) and the outputs are compared 1 ns before the next ``clk`` edge.
 
 The BIST engine runs on ``clk`` and drives all macros' BIST ports at once, with each macro's BIST clock pins on the same ungated net as its functional clock pins. The engine holds the functional and the BIST memory enables low for one cycle on each side of every BIST_EN edge, as the macro's datasheet requires. The start is a level request in the TCK domain, set by Update-DR of BIST_CTRL and cleared by the returned acknowledge or by a TAP reset. In the ``clk`` domain a start is the rising edge of the synchronized request, and both the synchronizer and the edge history reset to 1, so a reset of either side alone cannot produce a start. BIST starts only when the sequencer is idle, and the sequencer refuses a START while BIST runs. Done is set two cycles after the last status change, and only done crosses to TCK through a synchronizer, so the other status bits are a qualified crossing.
 
@@ -313,7 +315,7 @@ Budgets
    * - Scan
      - chains within 8 flops of each other, scan wiring under 5% of signal wirelength
    * - End of accumulation to first bin
-     - 32 cycles, 30 worst case at nine banks, 28 measured
+     - 32 cycles, 31 worst case at nine banks, 30 measured
    * - Throughput
      - 400 MS/s accepted without loss with ``adc_clk`` at 10 ns, one bin every 4 cycles in readout
    * - Static IR drop
