@@ -50,16 +50,16 @@ export DONT_USE_CELLS        = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g
 
 # Floorplan
 export REMOVE_ABC_BUFFERS    = 1
-export CORE_WIDTH            = 2000
+export CORE_WIDTH            = 1700
 export PAD_RING_DEPTH        = 350
-export UTILIZATION_TARGET    =
+export UTILIZATION_TARGET    = 53
 export MACRO_CHANNEL         = 200
 export MACRO_GAP             = 60
 export MACRO_STRIP_GAP       = 100
-export MACRO_WEST_OFFSET     = 330
+export MACRO_WEST_OFFSET     = 190
 export MACRO_HALO            = 10
 
 # Placement
 export PLACE_DENSITY         = 0.50
 export DONT_BUFFER_PORTS     = 1
-export SETUP_SLACK_MARGIN    = 0.05
+export SETUP_SLACK_MARGIN    = 0.25

@@ -103,12 +103,21 @@ dict for {bank box} $macro_box {
   create_blockage -region [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
 
+cut_rows
+
 # Keep logic out of the gaps between strip pairs
 # Each gap lies between the backs of two strips, away from every pin edge, so a cell placed
-# there is a strip's height from its macro's pins. Without the blockage the placer moved most of
-# one bank's update logic into the gap behind its macro. The rows under it are cut with the
-# halos', because the global placer does not keep out of a blockage over live rows.
+# there is a strip's height from its macro's pins. Without a keep-out the placer moved most of
+# one bank's update logic into the gap behind its macro. The global placer does not keep out of
+# a blockage over live rows, so the gap's rows are covered with fixed filler cells instead,
+# which the clock tree stage removes. Clock and repair buffers can then use the gap, and the
+# grid still reaches its rows.
+set keepout_master [[ord::get_db] findMaster sg13g2_fill_8]
+set keepout_width [$keepout_master getWidth]
+set single_master [[ord::get_db] findMaster sg13g2_fill_1]
+set site_dbu [ord::microns_to_dbu $site_width]
 set gap_count 0
+set keepout_count 0
 foreach upper $strips lower [lrange $strips 1 end] {
   if {$lower eq ""} {
     break
@@ -118,14 +127,32 @@ foreach upper $strips lower [lrange $strips 1 end] {
   if {$upper_orientation ne "MX" || $lower_orientation ne "R0"} {
     continue
   }
-  set gap_y0 [expr {$lower_y + $macro_height}]
-  set gap_y1 $upper_y
-  create_blockage -region [list $west_x $gap_y0 [expr {$east_x + $macro_width}] $gap_y1]
+  # Rows within 20 um of a strip fail the detailed placer's row check beside the halos.
+  set gap_y0 [ord::microns_to_dbu [expr {$lower_y + $macro_height + 20.0}]]
+  set gap_y1 [ord::microns_to_dbu [expr {$upper_y - 20.0}]]
+  set gap_x0 [ord::microns_to_dbu $west_x]
+  set gap_x1 [ord::microns_to_dbu [expr {$east_x + $macro_width}]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $gap_y0 || [$box yMax] > $gap_y1 || [$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} {
+      continue
+    }
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + int(ceil(double(max([$box xMin], $gap_x0) - $origin) / $site_dbu)) * $site_dbu}]
+    set x_end [expr {min([$box xMax], $gap_x1)}]
+    while {$x + $site_dbu <= $x_end} {
+      set master [expr {$x + $keepout_width <= $x_end ? $keepout_master : $single_master}]
+      set inst [odb::dbInst_create $block $master gap_keepout_$keepout_count]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [$master getWidth]}]
+      incr keepout_count
+    }
+  }
   incr gap_count
 }
-puts "\[flow\] $gap_count gaps between strip pairs kept free of logic"
-
-cut_rows
+puts "\[flow\] $gap_count gaps between strip pairs kept free of logic by $keepout_count fixed fillers"
 
 # Thin out the gaps between the two macros of a strip
 # The 60 um gap carries the clock trunk, the BIST broadcast and vertical power, so logic may

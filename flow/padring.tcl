@@ -72,7 +72,7 @@ proc place_side {row pads first pitch} {
 }
 set west_first [expr {$die_height / 2.0 - [lsearch $west u_pad_adc_clk] * $pad_pitch}]
 set east_first [expr {$die_height / 2.0 - [lsearch $east u_pad_ro_clk] * $pad_pitch}]
-set north_first 470.0
+set north_first 400.0
 place_side IO_WEST $west $west_first $pad_pitch
 place_side IO_EAST $east $east_first $pad_pitch
 place_side IO_NORTH $north $north_first $pad_pitch
