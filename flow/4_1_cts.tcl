@@ -9,6 +9,18 @@ protect_cells 1
 set block [ord::get_db_block]
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
+# Free the gaps between strip pairs
+# The fixed fillers kept the placers out. The tree's buffers and the repairs may use the gaps,
+# so that a branch point between two strips is not legalized past one of them.
+set keepout_count 0
+foreach inst [$block getInsts] {
+  if {[string match gap_keepout_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr keepout_count
+  }
+}
+puts "\[flow\] $keepout_count fillers taken out of the gaps between strip pairs"
+
 # Split a list of iterms into groups of at most eight, halving along the longer side
 proc split_by_location {iterms} {
   if {[llength $iterms] <= 8} {
@@ -110,11 +122,15 @@ puts "\[flow\] [llength $macros] macros taken off the core clock"
 
 # Build the trees
 # The kit's fanout limit of 8 binds clock nets too, so leaves take 8 sinks at most.
+# The builder's own moves of branch points out of the macros put some of them 1.2 mm from
+# their loads, so the branch points are left where the tree puts them and legalized like any
+# cell, which moves them at most half a macro's height. Levels are balanced across the clock
+# gates, whose trees otherwise arrive up to 0.7 ns before the ungated registers.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -repair_clock_nets
+  -no_obstruction_aware -balance_levels -repair_clock_nets
 
 # Find the registers that take a macro's read data
 proc read_data_registers {macro} {
@@ -197,6 +213,100 @@ foreach net [sta::find_all_clk_nets] {
   set count [buffer_load_groups $net $master [$net getName]_split]
   puts "\[flow\] [$net getName]: $loads loads behind $count buffers"
 }
+# Repeat long clock wires
+# Wires from the root to the clock gates and the ADC clock mux run up to 1.3 mm, and the
+# branch points that were legalized out of a macro leave wires of 500 um. Each load more than
+# 450 um from its driver gets a repeater 450 um along the way, until no wire is longer. A clock
+# pad drives its wire weakly, so its loads get a repeater within 50 um of the pad.
+proc repeat_long_clock_wires {reach pad_reach master} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach net [sta::find_all_clk_nets] {
+      set driver ""
+      set to_pad 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isPad]} {
+          set to_pad 1
+        }
+      }
+      if {$driver eq "" || $to_pad} {
+        continue
+      }
+      set reach_dbu [ord::microns_to_dbu [expr {[[[$driver getInst] getMaster] isPad] ? $pad_reach : $reach}]]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_dbu} {
+          lappend far $iterm
+        }
+      }
+      if {$far eq ""} {
+        continue
+      }
+
+      # A group whose loads lie on both sides of the driver is repeated load by load
+      set groups {}
+      foreach group [split_by_location $far] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set count [llength $group]
+        if {abs($sum_x / $count - $driver_x) + abs($sum_y / $count - $driver_y) > $reach_dbu} {
+          lappend groups $group
+        } else {
+          foreach iterm $group {
+            lappend groups [list $iterm]
+          }
+        }
+      }
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set center_x [expr {$sum_x / [llength $group]}]
+        set center_y [expr {$sum_y / [llength $group]}]
+        set fraction [expr {double($reach_dbu) / (abs($center_x - $driver_x) + abs($center_y - $driver_y))}]
+        set name clock_repeater_$added
+        set buffer [odb::dbInst_create $block $master $name]
+        set repeated [odb::dbNet_create $block ${name}_net]
+        $repeated setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $repeated
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $repeated
+        }
+        $buffer setLocation [expr {int($driver_x + $fraction * ($center_x - $driver_x))}] \
+          [expr {int($driver_y + $fraction * ($center_y - $driver_y))}]
+        $buffer setPlacementStatus PLACED
+        incr added
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $added
+}
+set repeaters [repeat_long_clock_wires 450.0 50.0 [[ord::get_db] findMaster sg13g2_buf_16]]
+puts "\[flow\] $repeaters repeaters on long clock wires"
 protect_cells 0
 global_connect
 protect_cells 1
@@ -214,6 +324,97 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_scenes 4_1_cts_tree
+
+# Align the readout port registers with the core's registers
+# The readout registers sit behind the serializer's clock gate, and the tree builder put the
+# ro_clk toggle register high in the tree, so both reach their clock well before the core's
+# registers, and the port registers spread beyond the skew limit. Delay cells in front of the
+# toggle register and after the serializer's gate bring each to the mean arrival of the
+# registers on the ungated tree's leaves, which also keeps the readout data aligned with ro_clk.
+proc clock_arrival {inst} {
+  get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+
+proc mean_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [clock_arrival $inst]}]
+  }
+  expr {$sum / [llength $insts]}
+}
+
+# Put a delay cell between a clock net and some of its loads
+proc delay_loads {net loads master name} {
+  set block [ord::get_db_block]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set cell [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delayed
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $delayed
+}
+
+set leaf_registers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
+      && [string match "clknet_*core_clk_regs" [[$clock_pin getNet] getName]]} {
+    lappend leaf_registers $inst
+  }
+}
+set target [mean_arrival $leaf_registers]
+puts [format "\[flow\] %d registers on the ungated leaves, mean clock arrival %.3f ns" [llength $leaf_registers] $target]
+
+set toggle [$block findInst {u_core/u_readout_serializer.ro_clk$_DFF_PN0_}]
+set readout {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core/u_readout_serializer.ro_[dlv]*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend readout $inst
+  }
+}
+if {$toggle eq "NULL" || [llength $readout] < 18} {
+  error "cts: cannot find the ro_clk toggle register and the readout registers"
+}
+set gate [$block findInst {u_core/u_readout_serializer.u_data_gate.u_gate}]
+set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set fine [[ord::get_db] findMaster sg13g2_buf_2]
+set readout_net [[$gate findITerm GCLK] getNet]
+set toggle_pin [$toggle findITerm CLK]
+for {set step 0} {$step < 16} {incr step} {
+  set readout_early [expr {$target - [mean_arrival $readout]}]
+  set toggle_early [expr {$target - [clock_arrival $toggle]}]
+  puts [format "\[flow\] readout registers %.3f ns and ro_clk toggle register %.3f ns before the core" \
+    $readout_early $toggle_early]
+  if {$readout_early < 0.1 && $toggle_early < 0.1} {
+    break
+  }
+  if {$readout_early >= 0.1} {
+    set loads {}
+    foreach iterm [$readout_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set master [expr {$readout_early > 0.5 ? $coarse : $fine}]
+    set readout_net [delay_loads $readout_net $loads $master readout_clock_delay_$step]
+  }
+  if {$toggle_early >= 0.1} {
+    set master [expr {$toggle_early > 0.5 ? $coarse : $fine}]
+    delay_loads [$toggle_pin getNet] [list $toggle_pin] $master ro_clk_delay_$step
+  }
+  legalize
+  estimate_parasitics -placement
+}
+protect_cells 0
+global_connect
+protect_cells 1
 
 # Compare each macro clock with its read-data registers
 foreach macro $macros {
