@@ -84,7 +84,7 @@ export ROUTE_SETUP_MARGIN   = 0.3
 export ECO_ROUNDS           = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # Detailed routing may take 8 threads while nothing else heavy runs
-export DETAIL_ROUTE_THREADS ?= $(NUM_CORES)
+export DETAIL_ROUTE_THREADS ?= 8
 TIMING_COMMON = $(FLOW_COMMON) flow/scenes.tcl $(SDC_FILE)
 $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_2_detail_place.odb flow/4_1_cts.tcl \
   $(TIMING_COMMON),4_1_cts,CTS_BUF_DISTANCE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
@@ -182,6 +182,17 @@ flow-tcl:
 
 # Own checks of targets that sign-off does not measure
 include scripts/checks.mk
+
+# Full sign-off: rebuild to GDS, run the sign-off command on the layout, then the own checks.
+# Both parts always run, and the target fails if either failed.
+SIGNOFF_OUT = build/signoff/darlingtonia
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/darlingtonia.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_IR_DIR=$(SIGNOFF_OUT)/ir CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  || status=1; \
+	exit $$status
 
 # Continuous integration: model tests, sign-off of the sources, the flow through global placement
 SIGNOFF_CI_OUT = build/signoff/ci

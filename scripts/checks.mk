@@ -11,10 +11,21 @@ PYTHON          ?= python3
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 OPENROAD_PYTHON  = openroad -exit -no_init -python
 
-OWN_CHECKS = check-fourstate check-bist-netlist check-hold-buffers check-current-density \
-             check-tm2 check-clock-slew
+CHECK_CHAINS    ?= build/flow/reports/scan_chains.tsv
+
+OWN_CHECKS = check-scan-shift check-scan-final check-final-floorplan check-fourstate \
+             check-bist-netlist check-hold-buffers check-current-density check-tm2 check-clock-slew
 
 .PHONY: own-checks $(OWN_CHECKS)
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
+
+check-scan-final:
+	$(OPENROAD_PYTHON) scripts/scan_checks.py $(CHECK_DATABASE)
+
+check-final-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DATABASE)
 
 check-fourstate:
 	$(PYTHON) scripts/fourstate_sim.py $(CHECK_NETLIST)
