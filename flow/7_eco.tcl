@@ -42,14 +42,45 @@ proc remaining {stage} {
   list $setup $hold $antennas
 }
 
+# Find the clock drivers whose loads see a slow clock edge
+# Sign-off holds every clock-tree pin to 150 ps at the typical corner, about 0.2 ns at slow.
+proc slow_clock_drivers {limit} {
+  set drivers {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isPad]} {
+        set driver ""
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } else {
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$driver ne "" && $worst > $limit && [string match "sg13g2_buf_*" [[$driver getMaster] getName]]
+        && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
 # Find what is left to fix
 # The repair works on the extracted wires alone. Estimates from a global route cannot be
 # mixed with them (EST-0104), so the repair mostly resizes and inserts hold buffers.
 extract_routed $reports/7_eco.spef
 lassign [remaining 7_eco_before] setup hold antennas
 set markers [routing_markers]
-puts "\[flow\] 7_eco: $markers routing markers"
-if {$setup >= 0.0 && $hold >= 0.0 && $markers == 0 && $antennas == 0} {
+set clock_drivers [slow_clock_drivers 0.2]
+puts "\[flow\] 7_eco: $markers routing markers, [llength $clock_drivers] clock drivers over 0.2 ns of slew"
+if {$setup >= 0.0 && $hold >= 0.0 && $markers == 0 && $antennas == 0 && $clock_drivers eq ""} {
   puts "\[flow\] 7_eco: nothing to change"
   save_stage 7_eco
   exit
@@ -62,6 +93,11 @@ remove_fillers
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  # Upsize the clock drivers with slow edges
+  foreach driver $clock_drivers {
+    replace_cell [$driver getName] sg13g2_buf_16
+  }
+  puts "\[flow\] 7_eco: [llength $clock_drivers] clock drivers upsized"
   repair_electrical
   if {$hold < 0.0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -16,3 +16,4 @@ routing_9_banks,2026-12-25,8f7acab,final,-1.351,-30.80,-0.156,0,0,637757,47.0,ex
 routing_9_banks,2026-12-25,8f7acab,eco,-0.837,-5.87,-0.004,0,0,640370,47.0,one ECO round on extracted wires then a full reroute; three antenna nets left
 routing_gap_blockage,2026-12-25,3e47170,final,-1.769,-16.16,-0.117,0,0,,47.0,final floorplan; extracted func slow before the ECO; ln-table outputs
 routing_9_banks_eco_two_rounds,2026-12-25,8f7acab,eco,-1.248,,-0.126,0,0,,47.0,second ECO round with a full reroute made slack worse (round one -0.837); ECO_ROUNDS set back to 1
+routing_gap_blockage,2026-12-25,3e47170,eco,-1.095,-8.23,0.027,0,0,,47.0,two ECO rounds on extracted wires (-0.990 after the first); the ln-table paths stay; crossings and constrained pass on this layout
