@@ -105,19 +105,44 @@ dict for {bank box} $macro_box {
 
 cut_rows
 
+# Cover the rows of a rectangle with fixed fillers
+# The global placer does not keep out of a blockage over live rows, so keep-outs are covered
+# with fixed filler cells instead, which the clock tree stage removes. Clock and repair buffers
+# can then use them, and the grid still reaches their rows. Rows within 20 um of a strip fail
+# the detailed placer's row check beside the halos, so the rectangles stop short of them.
+set keepout_count 0
+proc keep_out {x0 y0 x1 y1} {
+  global keepout_count
+  set block [ord::get_db_block]
+  set keepout_master [[ord::get_db] findMaster sg13g2_fill_8]
+  set single_master [[ord::get_db] findMaster sg13g2_fill_1]
+  set site_dbu [ord::microns_to_dbu 0.48]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] box_x0 box_y0 box_x1 box_y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $box_y0 || [$box yMax] > $box_y1 || [$box xMax] <= $box_x0 || [$box xMin] >= $box_x1} {
+      continue
+    }
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + int(ceil(double(max([$box xMin], $box_x0) - $origin) / $site_dbu)) * $site_dbu}]
+    set x_end [expr {min([$box xMax], $box_x1)}]
+    while {$x + $site_dbu <= $x_end} {
+      set master [expr {$x + [$keepout_master getWidth] <= $x_end ? $keepout_master : $single_master}]
+      set inst [odb::dbInst_create $block $master gap_keepout_$keepout_count]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [$master getWidth]}]
+      incr keepout_count
+    }
+  }
+}
+
 # Keep logic out of the gaps between strip pairs
 # Each gap lies between the backs of two strips, away from every pin edge, so a cell placed
 # there is a strip's height from its macro's pins. Without a keep-out the placer moved most of
-# one bank's update logic into the gap behind its macro. The global placer does not keep out of
-# a blockage over live rows, so the gap's rows are covered with fixed filler cells instead,
-# which the clock tree stage removes. Clock and repair buffers can then use the gap, and the
-# grid still reaches its rows.
-set keepout_master [[ord::get_db] findMaster sg13g2_fill_8]
-set keepout_width [$keepout_master getWidth]
-set single_master [[ord::get_db] findMaster sg13g2_fill_1]
-set site_dbu [ord::microns_to_dbu $site_width]
+# one bank's update logic into the gap behind its macro.
 set gap_count 0
-set keepout_count 0
 foreach upper $strips lower [lrange $strips 1 end] {
   if {$lower eq ""} {
     break
@@ -127,32 +152,23 @@ foreach upper $strips lower [lrange $strips 1 end] {
   if {$upper_orientation ne "MX" || $lower_orientation ne "R0"} {
     continue
   }
-  # Rows within 20 um of a strip fail the detailed placer's row check beside the halos.
-  set gap_y0 [ord::microns_to_dbu [expr {$lower_y + $macro_height + 20.0}]]
-  set gap_y1 [ord::microns_to_dbu [expr {$upper_y - 20.0}]]
-  set gap_x0 [ord::microns_to_dbu $west_x]
-  set gap_x1 [ord::microns_to_dbu [expr {$east_x + $macro_width}]]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $gap_y0 || [$box yMax] > $gap_y1 || [$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} {
-      continue
-    }
-    set origin [lindex [$row getOrigin] 0]
-    set x [expr {$origin + int(ceil(double(max([$box xMin], $gap_x0) - $origin) / $site_dbu)) * $site_dbu}]
-    set x_end [expr {min([$box xMax], $gap_x1)}]
-    while {$x + $site_dbu <= $x_end} {
-      set master [expr {$x + $keepout_width <= $x_end ? $keepout_master : $single_master}]
-      set inst [odb::dbInst_create $block $master gap_keepout_$keepout_count]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [$box yMin]
-      $inst setPlacementStatus FIRM
-      set x [expr {$x + [$master getWidth]}]
-      incr keepout_count
-    }
-  }
+  keep_out $west_x [expr {$lower_y + $macro_height + 20.0}] [expr {$east_x + $macro_width}] [expr {$upper_y - 20.0}]
   incr gap_count
 }
-puts "\[flow\] $gap_count gaps between strip pairs kept free of logic by $keepout_count fixed fillers"
+
+# Keep logic out of the pocket beside a lone macro
+# The lone macro stands in the west half of its strip, and the core's corner west and south
+# of it reaches the rest of the core only around the macro. The placer put the corrector's
+# ln table there, 0.7 to 1 mm from the corrector's other stages, and the routed table paths
+# missed the clock by 1.8 ns on wires around the macro.
+set pocket_count 0
+if {$lone_strip} {
+  set lone_y [lindex [lindex $strips end] 1]
+  keep_out $core_x0 $core_y0 [expr {$west_x + $macro_width}] [expr {$lone_y - 20.0}]
+  keep_out $core_x0 [expr {$lone_y - 20.0}] [expr {$west_x - 20.0}] [expr {$lone_y + $macro_height + 20.0}]
+  incr pocket_count
+}
+puts "\[flow\] $gap_count gaps between strip pairs and $pocket_count pockets kept free of logic by $keepout_count fixed fillers"
 
 # Thin out the gaps between the two macros of a strip
 # The 60 um gap carries the clock trunk, the BIST broadcast and vertical power, so logic may
