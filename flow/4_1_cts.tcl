@@ -428,10 +428,12 @@ foreach macro $macros {
 }
 
 # Repair slew, capacitance and fanout on the new nets
+estimate_parasitics -placement
 repair_electrical
 
 # Repair setup and hold in every scene
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+remove_buffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 
 # Legalize the repair

@@ -24,6 +24,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # Repair setup and hold on the routed wires
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+remove_buffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 global_route -start_incremental
 legalize

@@ -96,3 +96,45 @@ proc report_stage_timing {name} {
 proc legalize {} {
   detailed_placement -max_displacement {500 600}
 }
+
+# Take out chains of repair buffers
+# repair_timing can string a dozen or more buffers in series on one net and then fail on it
+# (-2.6 ns on a multiplier slice). Each repair buffer whose only load is another repair buffer
+# is removed and its loads are joined to its input net, so that the next repair starts from
+# the plain net.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match "*rebuffer*" [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match "*rebuffer*" [[[lindex $loads 0] getInst] getName]]} {
+        continue
+      }
+      set load [lindex $loads 0]
+      $load disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      $load connect $input
+      incr removed
+      set changed 1
+    }
+  }
+  puts "\[flow\] $removed chained repair buffers removed"
+  return $removed
+}

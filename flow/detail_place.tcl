@@ -17,6 +17,7 @@ legalize
 estimate_parasitics -placement
 model_forwarded_clock
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+remove_buffer_chains
 legalize
 estimate_parasitics -placement
 puts [format "\[flow\] after buffering: setup WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
