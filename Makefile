@@ -80,8 +80,6 @@ export CTS_BUF_DISTANCE     = 250
 export CTS_CLUSTER_DIAMETER = 50
 export HOLD_SLACK_MARGIN    = 0.05
 export ROUTE_SETUP_MARGIN   = 0.3
-# A second ECO round with its full reroute lost what the first had gained (-0.84 to -1.25 ns)
-export ECO_ROUNDS           = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # Detailed routing may take 8 threads while nothing else heavy runs
 export DETAIL_ROUTE_THREADS ?= 8
@@ -97,7 +95,7 @@ $(eval $(call stage,5_2_detail_route,$(FLOW_BUILD)/5_1_global_route.odb flow/5_2
 $(eval $(call stage,5_3_fill,$(FLOW_BUILD)/5_2_detail_route.odb flow/5_3_fill.tcl $(FLOW_COMMON),5_3_fill,FILL_CELLS))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/5_3_fill.odb flow/6_final.tcl $(TIMING_COMMON),6_final,FILL_CELLS))
 $(eval $(call stage,7_eco,$(FLOW_BUILD)/6_final.odb flow/7_eco.tcl $(TIMING_COMMON),7_eco,\
-  HOLD_SLACK_MARGIN FILL_CELLS ECO_ROUNDS))
+  HOLD_SLACK_MARGIN FILL_CELLS))
 cts:          $(FLOW_BUILD)/4_1_cts.odb
 test_hold:    $(FLOW_BUILD)/4_2_test_hold.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
@@ -118,7 +116,7 @@ KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -
 STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 # The SRAM's LEF names bit-cell kit cells that its GDS leaves empty
 SRAM_EMPTY_CELLS = RM_IHPSG13_2P_BITKIT_16x2_.*
-$(FINAL_GDS): $(FLOW_BUILD)/7_eco.odb scripts/gds_pins.py
+$(FINAL_GDS): $(FLOW_BUILD)/7_eco.odb scripts/gds_pins.py scripts/activ_fill.py
 	@echo "[flow] GDS"
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
@@ -135,7 +133,9 @@ $(FINAL_GDS): $(FLOW_BUILD)/7_eco.odb scripts/gds_pins.py
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL_DIR)/filled.gds -rd no_activ \
 	  $(FINAL_DIR)/sealed.gds > $(FLOW_BUILD)/logs/6_gds_filler.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/6_gds_filler.log; exit 1; }
-	$(PYTHON_EXE) scripts/gds_pins.py $(FINAL_DIR)/filled.gds $@
+	$(PYTHON_EXE) scripts/activ_fill.py --top $(DESIGN_NAME) $(FINAL_DIR)/filled.gds $(FINAL_DIR)/activ_filled.gds \
+	  > $(FLOW_BUILD)/logs/6_gds_activ_fill.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/6_gds_activ_fill.log; exit 1; }
+	$(PYTHON_EXE) scripts/gds_pins.py $(FINAL_DIR)/activ_filled.gds $@
 gds: $(FINAL_GDS)
 
 # Timing of every mode at both corners, one session each (make timing-report STAGE=4_1_cts)

@@ -80,60 +80,58 @@ lassign [remaining 7_eco_before] setup hold antennas
 set markers [routing_markers]
 set clock_drivers [slow_clock_drivers 0.2]
 puts "\[flow\] 7_eco: $markers routing markers, [llength $clock_drivers] clock drivers over 0.2 ns of slew"
+
+# Keep the routed database as it is when there is nothing to change
+# Extraction drops the router's patches, so the database of this session is not saved.
 if {$setup >= 0.0 && $hold >= 0.0 && $markers == 0 && $antennas == 0 && $clock_drivers eq ""} {
   puts "\[flow\] 7_eco: nothing to change"
-  save_stage 7_eco
+  file copy -force $::env(FLOW_BUILD)/6_final.odb $::env(FLOW_BUILD)/7_eco.odb
   exit
 }
 
-# Repair and route again, a second round if the first left violations
-# Partial wires of moved cells broke the router (DRT-1010), so every signal wire is removed
-# and the nets are routed afresh on new guides in each round.
+# Upsize the clock drivers with slow edges
+foreach driver $clock_drivers {
+  replace_cell [$driver getName] sg13g2_buf_16
+}
+puts "\[flow\] 7_eco: [llength $clock_drivers] clock drivers upsized"
+
+# Repair on the extracted wires
 remove_fillers
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  # Upsize the clock drivers with slow edges
-  foreach driver $clock_drivers {
-    replace_cell [$driver getName] sg13g2_buf_16
-  }
-  puts "\[flow\] 7_eco: [llength $clock_drivers] clock drivers upsized"
-  repair_electrical
-  if {$hold < 0.0} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  }
-  if {$setup < 0.0} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-  }
-  legalize
-  check_placement -verbose
+repair_electrical
+if {$hold < 0.0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+if {$setup < 0.0} {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+}
+legalize
+check_placement -verbose
 
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 100 -congestion_report_file $reports/7_eco.congestion.rpt
-  set_thread_count $::env(DETAIL_ROUTE_THREADS)
-  route_in_detail $reports/7_eco.drc.rpt
-
-  # Repair the antennas that are left, with a jumper to a higher layer at last
-  for {set extra 1} {$extra <= 3 && [check_antennas]} {incr extra} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
-  }
-  if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -jumper_only
-    detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
-  }
-  set_thread_count $::env(NUM_CORES)
-
-  extract_again $reports/7_eco.spef
-  lassign [remaining 7_eco_round_$round] setup hold antennas
-  if {$setup >= 0.0 && $hold >= 0.0} {
-    break
+# Route again
+# Partial wires of moved cells broke the router (DRT-1010), so every signal wire is removed
+# and the nets are routed afresh on new guides. A second round of repair and routing lost
+# what the first had gained, so there is one round.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_eco.congestion.rpt
+set_thread_count $::env(DETAIL_ROUTE_THREADS)
+route_in_detail $reports/7_eco.drc.rpt
+
+# Repair the antennas that are left, with a jumper to a higher layer at last
+for {set extra 1} {$extra <= 3 && [check_antennas]} {incr extra} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
+}
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -jumper_only
+  detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
+}
+set_thread_count $::env(NUM_CORES)
 check_antennas -report_file $reports/7_eco.antennas.rpt
 
 # Fill the rows again
@@ -142,6 +140,11 @@ protect_cells 0
 global_connect
 protect_cells 1
 
+# Save the routed database before extraction, which drops the router's patches
 save_stage 7_eco
 write_final_views
 report_design_area
+
+# Time the result on extracted wires
+extract_again $reports/7_eco.spef
+remaining 7_eco_after
