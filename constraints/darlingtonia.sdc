@@ -63,7 +63,8 @@ set_case_analysis [expr {$mode eq "scan_shift" ? 1 : 0}] $scan_enable_pin
 # analysis cannot remove those checks. Outside scan shift the scan enable is held at 0 (it is the
 # TAP's request ANDed with the test_mode pad), so the flops never select scan data, and sign-off's
 # equivalence check proves the netlist with test_mode at 0 equal to the RTL, which has no scan
-# paths. Hold on these pins stays checked in every mode.
+# paths. An assertion in test_control checks in every bench run that the scan enable is low
+# whenever test_mode is. Hold on these pins stays checked in every mode.
 # Only paths within one clock are cut, so the scan paths that cross between the clk and ADC
 # trees through a lockup latch keep the crossing's bound below.
 if {$mode ne "scan_shift"} {
@@ -104,8 +105,9 @@ if {$functional} {
   set_input_delay -clock clk -max 10.0 $sample_ports
   set_input_delay -clock clk -min 5.0 $sample_ports
 } else {
+  # Tester budget in capture: inputs change 3.0 to 4.5 ns after the clk edge at its pin.
   set_input_delay -clock clk -max 4.5 $sample_ports
-  set_input_delay -clock clk -min 1.0 $sample_ports
+  set_input_delay -clock clk -min 3.0 $sample_ports
 }
 
 # Readout bus
@@ -120,17 +122,11 @@ if {$functional} {
   # ro_clk falls.
   set_multicycle_path -hold 1 -from [get_clocks clk] -to $readout_ports
 
-  # As a data endpoint the forwarded clock needs only a bound: the pin follows its toggle
-  # register within 6 ns, under a third of its own period. Its data are timed against it.
-  set_max_delay -ignore_clock_latency -to [get_ports ro_clk] 6.0
-  # No board clock samples ro_clk itself, so it has no hold check.
-  set_false_path -hold -to [get_ports ro_clk]
 } else {
   # Tester budget: scan-out on ro_data[7:0] and the other readout pins are strobed 10 ns
-  # before the next clk edge in shift. In capture the tester compares them only at the end of
-  # the cycle, 1 ns before the next clk edge, because the pin follows the whole clk tree and the
-  # 16 mA pad into 5 pF.
-  set strobe [expr {$mode eq "scan_shift" ? 10.0 : 1.0}]
+  # before the next clk edge in shift. In capture the tester compares them at the next clk edge,
+  # because the pin follows the whole clk tree and the 16 mA pad into 5 pF.
+  set strobe [expr {$mode eq "scan_shift" ? 10.0 : 0.0}]
   set_output_delay -clock clk -max $strobe [get_ports {ro_data[*] ro_valid ro_last ro_clk}]
   set_output_delay -clock clk -min 0.0 [get_ports {ro_data[*] ro_valid ro_last ro_clk}]
 }

@@ -90,4 +90,12 @@ module test_control (
 
   assign bist_acknowledge = request_synchronized;
 
+  // The constraints time the scan-data pins only in scan shift, which needs
+  // the scan enable low whenever test_mode is low
+  property scan_enable_only_in_test_mode;
+    @(posedge clk) !test_mode |-> !scan_enable;
+  endproperty
+
+  assert property (scan_enable_only_in_test_mode);
+
 endmodule

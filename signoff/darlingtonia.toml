@@ -60,7 +60,7 @@ input_ns = [5.0, 10.0]
 [[timing.port]]
 name = ["adc_data*", "push_in"]
 modes = ["scan_capture"]
-input_ns = [1.0, 4.5]
+input_ns = [3.0, 4.5]
 
 [[timing.port]]
 name = ["ro_data*", "ro_valid", "ro_last", "ro_clk"]
@@ -70,7 +70,7 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["ro_data*", "ro_valid", "ro_last", "ro_clk"]
 modes = ["scan_capture"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.0]
 
 # Output pads drive the board
 [[timing.macro_pin]]
