@@ -78,7 +78,7 @@ place:        $(FLOW_BUILD)/3_2_detail_place.odb
 # Clock trees, routing, fill and the final views
 export CTS_BUF_DISTANCE     = 250
 export CTS_CLUSTER_DIAMETER = 50
-export HOLD_SLACK_MARGIN    = 0.05
+export HOLD_SLACK_MARGIN    = 0.1
 export ROUTE_SETUP_MARGIN   = 0.3
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # Detailed routing may take 8 threads while nothing else heavy runs

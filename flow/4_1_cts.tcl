@@ -325,12 +325,13 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_scenes 4_1_cts_tree
 
-# Align the readout port registers with the core's registers
-# The readout registers sit behind the serializer's clock gate, and the tree builder put the
-# ro_clk toggle register high in the tree, so both reach their clock well before the core's
-# registers, and the port registers spread beyond the skew limit. Delay cells in front of the
-# toggle register and after the serializer's gate bring each to the mean arrival of the
-# registers on the ungated tree's leaves, which also keeps the readout data aligned with ro_clk.
+# Align the readout port registers with the core's registers and ro_clk with its data
+# The readout registers sit behind the serializer's clock gate, and their clock can reach them
+# well before the core's registers, which spreads the port registers beyond the skew limit, or
+# well after the ro_clk toggle register, which costs the readout bus its setup margin against
+# ro_clk (0.56 ns short at sign-off with the data 0.4 ns late). Delay cells after the gate bring
+# the readout registers to the mean arrival of the ungated tree's registers when they are early,
+# and delay cells in front of the toggle register bring it to the later of the two.
 proc clock_arrival {inst} {
   get_property [get_pins [$inst getName]/CLK] arrival_max_rise
 }
@@ -388,9 +389,10 @@ set fine [[ord::get_db] findMaster sg13g2_buf_2]
 set readout_net [[$gate findITerm GCLK] getNet]
 set toggle_pin [$toggle findITerm CLK]
 for {set step 0} {$step < 16} {incr step} {
-  set readout_early [expr {$target - [mean_arrival $readout]}]
-  set toggle_early [expr {$target - [clock_arrival $toggle]}]
-  puts [format "\[flow\] readout registers %.3f ns and ro_clk toggle register %.3f ns before the core" \
+  set readout_arrival [mean_arrival $readout]
+  set readout_early [expr {$target - $readout_arrival}]
+  set toggle_early [expr {max($target, $readout_arrival) - [clock_arrival $toggle]}]
+  puts [format "\[flow\] readout registers %.3f ns before the core, ro_clk toggle register %.3f ns before them" \
     $readout_early $toggle_early]
   if {$readout_early < 0.1 && $toggle_early < 0.1} {
     break

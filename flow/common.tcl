@@ -31,6 +31,9 @@ proc set_layer_settings {} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
   set_dont_use $::env(DONT_USE_CELLS)
+  # Repair must not drive routed wires with the weakest buffer: after the ECO's reroute such
+  # fanout buffers gave up to 4.3 ns of slew on the scan enable's tree.
+  set_dont_use sg13g2_buf_1
 }
 
 # Mark or clear dont_touch on the kept scan-out buffers, and on the pads if asked
