@@ -30,7 +30,15 @@ if {$unmatched} {
 }
 
 # Count unconstrained endpoints
-# Scan inputs stay open until the chains are stitched, so open pins are counted apart.
+# Scan inputs stay open until the chains are stitched, so open pins are counted apart. An output
+# port that a generated clock is defined on (the forwarded ro_clk) is timed as that clock's
+# source, not as a data endpoint, so it is counted apart too.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 with_output_to_variable setup_log {
   check_setup -unconstrained_endpoints -no_clock -generated_clocks -verbose
 }
@@ -52,6 +60,8 @@ foreach line [split $setup_log "\n"] {
   set iterm [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $name]]
   if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
     incr unstitched
+  } elseif {$name in $clock_ports} {
+    puts "  ok   $name is the source of a generated clock"
   } else {
     lappend endpoints $name
   }
