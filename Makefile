@@ -138,6 +138,19 @@ $(FINAL_GDS): $(FLOW_BUILD)/7_eco.odb scripts/gds_pins.py scripts/activ_fill.py
 	$(PYTHON_EXE) scripts/gds_pins.py $(FINAL_DIR)/activ_filled.gds $@
 gds: $(FINAL_GDS)
 
+# Hand-off views: GDS, netlist, SPEF and Liberty of both corners, LEF abstract and the SDC
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+	for corner in slow fast; do \
+	  CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/
+	cp constraints/darlingtonia.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
 # Timing of every mode at both corners, one session each (make timing-report STAGE=4_1_cts)
 STAGE ?= 7_eco
 PARASITICS ?= placement

@@ -67,3 +67,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - A level request, cleared by the acknowledge or by a TAP reset. A start is only the rising edge of the synchronized request, and the ``clk``-side synchronizer and edge history reset to 1, so neither reset alone makes a rising edge.
      - ``test=bist``: BIST run once and twice, then ``rst_n`` alone and ``trst_n`` alone, with no restart and START accepted afterwards
+   * - 12
+     - The ln table read in one cycle misses the clock after routing (-1.1 to -1.8 ns at slow on extracted wires), because its decode spreads over 0.5 mm, and an extra stage spends a cycle of the latency budget, whose worst case was 30 of 32.
+     - serious
+     - The table is read as four quarters into registers and the quarter is selected in the next stage. The worst case becomes 31 cycles, which leaves one spare, and the latency table carries it. Placement keeps the table out of the pocket beside the lone macro, where it had been split from the rest of the corrector.
+     - ``test=workload``: FIGURE ``eoa_latency_cycles`` (30 measured, at most 32); sign-off ``slack`` on the routed layout

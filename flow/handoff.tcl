@@ -1,0 +1,28 @@
+# Hand-off views
+
+source flow/common.tcl
+set corner $::env(CORNER)
+set views $::env(FLOW_BUILD)/handoff
+file mkdir $views
+
+# Read the final layout with one corner and the functional constraints
+read_corners $corner
+read_db $::env(FLOW_BUILD)/final/$::env(DESIGN_NAME).odb
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_layer_settings
+
+# Annotate the extracted wires of this corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $views/$::env(DESIGN_NAME).$corner.spef
+read_spef $views/$::env(DESIGN_NAME).$corner.spef
+
+# Write the timing model of this corner, and the abstract once
+# Each corner is written in a session of its own, so that no view mixes corners.
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME).$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $views/$::env(DESIGN_NAME).lef
+}
+puts "\[flow\] wrote the $corner views in $views"
