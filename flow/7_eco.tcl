@@ -8,6 +8,14 @@ define_scenes
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 
+# Make the routed stage's views the final ones
+proc keep_routed_views {} {
+  file copy -force $::env(FLOW_BUILD)/6_final.odb $::env(FLOW_BUILD)/7_eco.odb
+  foreach view [glob $::env(FLOW_BUILD)/final_routed/*] {
+    file copy -force $view $::env(FLOW_BUILD)/final/
+  }
+}
+
 # Count the router's markers
 proc routing_markers {} {
   set count 0
@@ -85,9 +93,11 @@ puts "\[flow\] 7_eco: $markers routing markers, [llength $clock_drivers] clock d
 # Extraction drops the router's patches, so the database of this session is not saved.
 if {$setup >= 0.0 && $hold >= 0.0 && $markers == 0 && $antennas == 0 && $clock_drivers eq ""} {
   puts "\[flow\] 7_eco: nothing to change"
-  file copy -force $::env(FLOW_BUILD)/6_final.odb $::env(FLOW_BUILD)/7_eco.odb
+  keep_routed_views
   exit
 }
+set setup_before $setup
+set hold_before $hold
 
 # Upsize the clock drivers with slow edges
 foreach driver $clock_drivers {
@@ -147,4 +157,13 @@ report_design_area
 
 # Time the result on extracted wires
 extract_again $reports/7_eco.spef
-remaining 7_eco_after
+lassign [remaining 7_eco_after] setup hold antennas
+
+# Keep the routed database if the change made it worse
+# The full reroute can give repaired nets new and longer routes: one such round lost 1 ns of
+# setup on the corrector's multiplier slices (runs/routing_pocket_keepout.rst).
+if {$setup < $setup_before || $hold < min($hold_before, 0.0)} {
+  puts [format "\[flow\] 7_eco: setup %.3f ns and hold %.3f ns against %.3f and %.3f before, keeping the routed database" \
+    $setup $hold $setup_before $hold_before]
+  keep_routed_views
+}
