@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 
 # Make the routed stage's views the final ones
+# The copy gets the current time, so that make sees the stage as built.
 proc keep_routed_views {} {
   file copy -force $::env(FLOW_BUILD)/6_final.odb $::env(FLOW_BUILD)/7_eco.odb
+  file mtime $::env(FLOW_BUILD)/7_eco.odb [clock seconds]
   foreach view [glob $::env(FLOW_BUILD)/final_routed/*] {
     file copy -force $view $::env(FLOW_BUILD)/final/
   }
