@@ -168,6 +168,10 @@ def main():
 
     cells = os.path.join(arguments.work, "cells.v")
     modelled = netlist_sim.write_cell_models(cells)
+    empty, physical = netlist_sim.physical_models(netlist, modelled)
+    with open(cells, "a") as stream:
+        stream.write(empty)
+    modelled |= physical
     missing = sorted(structure.cell_types() - modelled - {netlist_sim.SRAM_CELL})
     if missing:
         netlist_sim.log(TAG, f"FAIL: no model for {', '.join(missing)}")

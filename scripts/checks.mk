@@ -24,8 +24,10 @@ check-scan-shift:
 check-scan-final:
 	$(OPENROAD_PYTHON) scripts/scan_checks.py $(CHECK_DATABASE)
 
+# The 53% target holds the synthesized netlist to the outline; on the routed database the
+# utilization with repair, clock-tree and hold buffers is reported only.
 check-final-floorplan:
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DATABASE)
+	UTILIZATION_TARGET= $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DATABASE)
 
 check-fourstate:
 	$(PYTHON) scripts/fourstate_sim.py $(CHECK_NETLIST)

@@ -1,6 +1,7 @@
 """Gate-level simulation support"""
 
 import itertools
+import collections
 import os
 import re
 import subprocess
@@ -353,8 +354,27 @@ def write_cell_models(path, liberty=KIT_LIBERTY):
 
 # Netlist structure
 
+PHYSICAL = re.compile(r"bondpad_\w+|sg13g2_Filler\w*|sg13g2_Corner\w*")
+STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+
+
+def physical_models(path, known):
+    """Empty models of the pad ring's bond pads, corners and fillers, which carry no logic."""
+    pins = collections.defaultdict(set)
+    with open(path) as stream:
+        for match in STATEMENT.finditer(stream.read()):
+            if PHYSICAL.fullmatch(match.group(1)) and match.group(1) not in known:
+                pins[match.group(1)].update(re.findall(r"\.(\w+)\s*\(", match.group(3)))
+    text = ""
+    for cell, names in sorted(pins.items()):
+        ports = sorted(names)
+        text += f"module {cell} ({', '.join(ports)});\n" + "".join(f"  inout {port};\n" for port in ports) + "endmodule\n"
+    return text, set(pins)
+
+
 MODULE = re.compile(r"^\s*module\s+(\\\S+|[\w$]+)\s*[(;]")
-INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+# The port list may start on the instance's line (OpenROAD) or on the next one (Yosys).
+INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((?:\s*$|\s*\.)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 

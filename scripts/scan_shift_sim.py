@@ -13,8 +13,6 @@ import netlist_sim  # noqa: E402
 
 TAG = "scan"
 CHAINS = 8
-PHYSICAL = re.compile(r"bondpad_\w+|sg13g2_Filler\w*|sg13g2_Corner\w*")
-STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 
 TESTBENCH = r"""
 `timescale 1ns/1ps
@@ -97,23 +95,9 @@ def chain_lengths(path):
 def scan_enable_net(path):
     with open(path) as stream:
         text = stream.read()
-    match = re.search(r"sg13g2_and2_1\s+\\\S*u_scan_enable\s+\((.*?)\);", text, re.S)
+    match = re.search(r"sg13g2_and2_\d+\s+\\\S*u_scan_enable\s+\((.*?)\);", text, re.S)
     output = re.search(r"\.X\(\s*(\\\S+ |[^\s)]+)\s*\)", match.group(1)) if match else None
     return output.group(1).strip() if output else None
-
-
-def physical_models(path, known):
-    """Empty models of the pad ring's bond pads, corners and fillers, which carry no logic."""
-    pins = collections.defaultdict(set)
-    with open(path) as stream:
-        for match in STATEMENT.finditer(stream.read()):
-            if PHYSICAL.fullmatch(match.group(1)) and match.group(1) not in known:
-                pins[match.group(1)].update(re.findall(r"\.(\w+)\s*\(", match.group(3)))
-    text = ""
-    for cell, names in sorted(pins.items()):
-        ports = sorted(names)
-        text += f"module {cell} ({', '.join(ports)});\n" + "".join(f"  inout {port};\n" for port in ports) + "endmodule\n"
-    return text, set(pins)
 
 
 def measured_delay(sent, received, minimum_overlap):
@@ -154,12 +138,12 @@ def main():
         return 1
     cells = os.path.join(arguments.work, "cells.v")
     modelled = netlist_sim.write_cell_models(cells)
-    empty, physical = physical_models(arguments.netlist, modelled)
+    empty, physical = netlist_sim.physical_models(arguments.netlist, modelled)
     with open(cells, "a") as stream:
         stream.write(empty)
     modelled |= physical
     with open(arguments.netlist) as stream:
-        used = {match.group(1) for match in STATEMENT.finditer(stream.read())} - set(structure.modules)
+        used = {match.group(1) for match in netlist_sim.STATEMENT.finditer(stream.read())} - set(structure.modules)
     missing = sorted(used - modelled - {netlist_sim.SRAM_CELL, "module"})
     if missing:
         netlist_sim.log(TAG, f"FAIL: no model for {', '.join(missing)}")
