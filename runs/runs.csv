@@ -17,3 +17,16 @@ routing_9_banks,2026-12-25,8f7acab,eco,-0.837,-5.87,-0.004,0,0,640370,47.0,one E
 routing_gap_blockage,2026-12-25,3e47170,final,-1.769,-16.16,-0.117,0,0,,47.0,final floorplan; extracted func slow before the ECO; ln-table outputs
 routing_9_banks_eco_two_rounds,2026-12-25,8f7acab,eco,-1.248,,-0.126,0,0,,47.0,second ECO round with a full reroute made slack worse (round one -0.837); ECO_ROUNDS set back to 1
 routing_gap_blockage,2026-12-25,3e47170,eco,-1.095,-8.23,0.027,0,0,,47.0,two ECO rounds on extracted wires (-0.990 after the first); the ln-table paths stay; crossings and constrained pass on this layout
+routing_outline_53,2026-12-25,f28da84,detail_place,0.267,0.00,-0.425,,,558651,55.0,core 1700 x 3160 from 53% of the synthesized netlist; ten-stage corrector; gap rows under fixed fillers; slow corner; ideal clocks
+routing_outline_53,2026-12-25,f28da84,cts,0.250,0.00,0.042,,,641219,56.0,no obstruction moves; balanced levels; 26 repeaters on clock wires over 450 um; func slow and fast
+routing_outline_53,2026-12-25,f28da84,global_route,0.113,0.00,0.047,0,,663682,57.0,-11.644 ns before repair on the ln-table wires around bank 8; global-route estimates
+routing_outline_53,2026-12-25,f28da84,detail_route,,,,0,0,663894,57.0,no router marker; no antenna violation
+routing_outline_53,2026-12-25,f28da84,final,-1.813,-16.01,-0.045,0,0,663894,57.0,extracted; ln table west of bank 8 and its consumers east of it
+routing_outline_53,2026-12-25,f28da84,eco,-1.340,-2.86,-0.091,0,0,668484,57.0,one ECO round on extracted wires then a full reroute; five ln-table endpoints fail
+floorplan_1800_wide_west,2026-12-25,f28da84,global_route,-0.007,-0.01,0.030,0,,656925,56.0,core 1800 x 2980 with the strips 300 um from the west edge; -9.480 ns before repair; no gain over 1700 x 3160; not adopted
+routing_pocket_keepout,2026-12-25,afac890,detail_place,0.213,0.00,-0.440,,,569003,55.0,pocket beside bank 8 under fixed fillers during placement; 104 chained repair buffers removed; ideal clocks
+routing_pocket_keepout,2026-12-25,afac890,cts,-0.066,-0.07,0.052,,,661869,57.0,56 repeaters on clock wires; ro_clk toggle register aligned with the readout registers
+routing_pocket_keepout,2026-12-25,afac890,global_route,-0.713,-32.65,-0.390,0,,697600,57.0,ln table in one block east of bank 8; bank 2 update loop takes hold buffers against 0.46 ns of skew from the routed clock wires
+routing_pocket_keepout,2026-12-25,afac890,detail_route,,,,0,0,697600,57.0,no router marker
+routing_pocket_keepout,2026-12-25,afac890,final,-1.200,-14.82,-0.011,0,0,697927,57.0,extracted; bank 2 read_count loop through hold delay cells; multiplier slices; mapper offset
+routing_pocket_keepout,2026-12-25,0ce6c57,eco,-1.200,-14.82,-0.011,0,0,697927,57.0,the ECO round read -2.180 ns setup and -0.297 ns hold after its reroute; the stage kept the routed database
