@@ -8,7 +8,7 @@ The design is **not signed off**. The figures below come from the runs named in 
 
 The outline follows from 53% utilization of the frozen RTL's synthesized netlist (465,473 um2 of standard cells and 2,377,506 um2 of macros): core 1,700 x 3,160 um, die 2,400 x 3,860 um, or 9,264,000 um2 (`doc/specification.rst`, Floorplan).
 
-Sign-off ran on the layout of commit 0ce6c57 (`runs/routing_pocket_keepout.rst`, sign-off in `build/signoff/darlingtonia`). The own checks ran on the same layout. DRC_STATUS
+Sign-off ran on the layout of commit 0ce6c57 (`runs/routing_pocket_keepout.rst`, sign-off in `build/signoff/darlingtonia`). The command and the own checks were started by hand on that layout rather than through `make signoff`, because the last ECO fix (the date of a kept database) changed the stage's script after the layout was built, and make would have run the stage again. Of the DRC decks, the density deck, the back-end deck and three of the extra-rule decks had finished when this was written; the front-end, well and three more extra-rule decks were still running, so DRC is not complete.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -29,7 +29,7 @@ Sign-off ran on the layout of commit 0ce6c57 (`runs/routing_pocket_keepout.rst`,
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | no violation | `scripts/tm2_spacing.py`, GDS of 0ce6c57 |
 | Bench coverage | 90% of lines and branches | passes | sign-off `coverage`, 0ce6c57 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), control passes | sign-off `mutants`, 0ce6c57 |
-| Routing | no overflow, no marker, clean decks | no overflow, no router marker, routing rules pass; one antenna net; LVS_STATUS | sign-off `routing`, `antenna`, `lvs`, `drc`, layout of 0ce6c57 |
+| Routing | no overflow, no marker, clean decks | no overflow, no router marker, routing rules pass; one antenna net; LVS passes; DRC (partial): Activ and GatPoly density pass, metal coverage low in up to three 800 um windows over the lowest strip row, and the recommended metal exit length fails at every pad | sign-off `routing`, `antenna`, `lvs`, `drc`, layout of 0ce6c57 |
 
 ## What is closed and what is open
 
@@ -42,7 +42,7 @@ Open, each with its row in `signoff/pending`:
 - Recovery of 23 register-file resets from the `rst_n` pad in the scan modes (-0.46 ns).
 - One read-pointer synchronizer's first stage also drives the next scan flop (crossings), one antenna net, and one hold buffer over the capacitance limit.
 - Five mutant survivors that the interface gives no way to show at the pins.
-- DRC_OPEN
+- DRC: metal coverage in the windows over the lowest strip row, the recommended metal exit length at every pad, and the decks that had not finished.
 
 One sign-off item is open as a fault of the command rather than the design. Its routing check counts the 58 signal pads' own bond pads, which the kit's pad cells put on TopMetal2, as signals above Metal5. It was tried again with signoff 1.6d and still counts them. The project's floorplan check (`scripts/check_floorplan.py`, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
 
