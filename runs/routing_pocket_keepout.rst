@@ -43,7 +43,7 @@ The sign-off command ran on this layout from 16:50 (``build/signoff/darlingtonia
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/hold10430/X 315.5 fF (at most 300)
     fail top_layer: 58 nets above Metal5: adc_clk on TopMetal2 ... (the bond pads, a 'tool:' row)
 
-Hold is met in every mode and corner. The DRC decks that had finished by 17:30 found no minimum-area fault, Activ and GatPoly density within the rules, metal coverage below 25% in eight 800 um windows over the lowest strip row (Metal1 to Metal5), and the recommended metal exit length failing at every pad (Pad.fR, 931 items). The front-end, well and three extra-rule decks were still running.
+Hold is met in every mode and corner. The DRC decks that had finished by 17:32 found no minimum-area fault, nothing in the front-end and well decks, Activ and GatPoly density within the rules, metal coverage below 25% in eight 800 um windows over the lowest strip row (Metal1 to Metal5), and the recommended metal exit length failing at every pad (Pad.fR, 931 items). Three extra-rule decks were still running.
 
 The own checks on this layout all pass: scan shift simulation (every chain returns its pattern after exactly its length), chains 460 to 461 flops with 1.86% scan wiring, the floorplan check, four-state simulation (no control output unknown in 9,806 samples), BIST naming bank 3 alone, hold buffers 5.44%, current density 25.4% at worst, and TopMetal2 spacing.
 

@@ -8,7 +8,7 @@ The design is **not signed off**. The figures below come from the runs named in 
 
 The outline follows from 53% utilization of the frozen RTL's synthesized netlist (465,473 um2 of standard cells and 2,377,506 um2 of macros): core 1,700 x 3,160 um, die 2,400 x 3,860 um, or 9,264,000 um2 (`doc/specification.rst`, Floorplan).
 
-Sign-off ran on the layout of commit 0ce6c57 (`runs/routing_pocket_keepout.rst`, sign-off in `build/signoff/darlingtonia`). The command and the own checks were started by hand on that layout rather than through `make signoff`, because the last ECO fix (the date of a kept database) changed the stage's script after the layout was built, and make would have run the stage again. Of the DRC decks, the density deck, the back-end deck and three of the extra-rule decks had finished when this was written; the front-end, well and three more extra-rule decks were still running, so DRC is not complete.
+Sign-off ran on the layout of commit 0ce6c57 (`runs/routing_pocket_keepout.rst`, sign-off in `build/signoff/darlingtonia`). The command and the own checks were started by hand on that layout rather than through `make signoff`, because the last ECO fix (the date of a kept database) changed the stage's script after the layout was built, and make would have run the stage again. Of the DRC decks, the front-end, well, back-end and density decks and three of the six extra-rule decks had finished when this was written (front-end and well clean); the other three extra-rule decks were still running, so DRC is not complete.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
