@@ -365,23 +365,111 @@ foreach inst [$block getInsts] {
 set total [dict size $flops]
 puts "\[scan\] $total flops to stitch, $held held off the chains"
 
-# Locate the flops
-set units {}
+# Pair each synchronizer's first stage with the flop that its Q drives
+# The pair shifts as one unit, so the first stage's Q reaches its own second stage only (D and
+# SCD) and no other flop or pad loads the crossing.
+set second_stages {}
 dict for {inst domain} $flops {
-  lappend units [list $domain $inst [box_center [$inst getBBox]]]
+  if {![first_stage $inst]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set second [lindex $loads 0]
+  if {[llength [lsort -unique $loads]] != 1 || [$second findITerm SCD] eq "NULL"} {
+    error "scan_stitch: [$inst getName] drives [llength $loads] pins, not one scan flop"
+  }
+  if {![dict exists $flops $second] || [dict get $flops $second] ne $domain} {
+    error "scan_stitch: [$second getName] is not on the [$inst getName] clock tree"
+  }
+  dict set second_stages $inst $second
+}
+puts "\[scan\] [dict size $second_stages] synchronizer pairs kept together"
+dict for {first second} $second_stages {
+  puts "\[scan\]   [$first getName] -> [$second getName]"
+}
+
+# Pick each chain's tail flop next to its scan-out buffer
+# In scan capture the tail is timed as a port register to the readout pad, so it must be a clk
+# flop that is no synchronizer stage. The cost is the half-perimeter of the flop's output net
+# with the buffer added, because a near flop with distant functional loads is slow as well.
+set candidates {}
+dict for {inst domain} $flops {
+  if {$domain ne "clk" || [regexp {sync.*[./]stage\[} [string map {\\ ""} [$inst getName]]]} {
+    continue
+  }
+  set point [box_center [$inst getBBox]]
+  set xs [list [lindex $point 0]]
+  set ys [list [lindex $point 1]]
+  set output [[$inst findITerm Q] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      lassign [box_center [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  lappend candidates [list $inst $point [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+set offers {}
+foreach chain $chains {
+  lassign [dict get $ends $chain] x y
+  set costs {}
+  foreach candidate $candidates {
+    lassign $candidate inst point left right bottom top
+    set cost [expr {max($right, $x) - min($left, $x) + max($top, $y) - min($bottom, $y)}]
+    lappend costs [list $cost $chain $inst $point]
+  }
+  lappend offers {*}[lrange [lsort -integer -index 0 $costs] 0 [llength $chains]-1]
+}
+set tails {}
+set taken {}
+foreach offer [lsort -integer -index 0 $offers] {
+  lassign $offer cost chain inst point
+  if {![dict exists $tails $chain] && $inst ni $taken} {
+    dict set tails $chain [list clk [list $inst] $point]
+    lappend taken $inst
+    puts [format "\[scan\] chain %d tail %s, %.0f um from its scan-out buffer, %.0f um output net" \
+      $chain [$inst getName] [ord::dbu_to_microns [span [dict get $ends $chain] $point]] \
+      [ord::dbu_to_microns $cost]]
+  }
+}
+
+# Locate the flops, a synchronizer pair at its midpoint
+set units {}
+set paired [dict values $second_stages]
+dict for {inst domain} $flops {
+  if {$inst in $taken || $inst in $paired} {
+    continue
+  }
+  if {[dict exists $second_stages $inst]} {
+    set second [dict get $second_stages $inst]
+    lassign [box_center [$inst getBBox]] x1 y1
+    lassign [box_center [$second getBBox]] x2 y2
+    set middle [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    lappend units [list $domain [list $inst $second] $middle]
+  } else {
+    lappend units [list $domain [list $inst] [box_center [$inst getBBox]]]
+  }
 }
 
 # Split the die into bands of equal flop count
 set chain_count [llength $chains]
+set pool [expr {$total - [llength $taken]}]
 set bands [lrepeat $chain_count {}]
 set counted 0
 foreach unit [lsort -integer -index {2 1} $units] {
-  set band [expr {min($chain_count - 1, $counted * $chain_count / $total)}]
+  set band [expr {min($chain_count - 1, $counted * $chain_count / $pool)}]
   lset bands $band [concat [lindex $bands $band] [list $unit]]
-  incr counted
+  incr counted [llength [lindex $unit 1]]
 }
 
-# Give each chain a band, keeping its pad and scan-out buffer close
+# Give each chain a band, keeping its pad and tail flop close
 proc nearest {point units} {
   set best inf
   foreach unit $units {
@@ -393,7 +481,7 @@ set cost {}
 foreach chain $chains {
   set row {}
   foreach band $bands {
-    lappend row [expr {[nearest [dict get $starts $chain] $band] + [nearest [dict get $ends $chain] $band]}]
+    lappend row [expr {[nearest [dict get $starts $chain] $band] + [nearest [lindex [dict get $tails $chain] 2] $band]}]
   }
   lappend cost $row
 }
@@ -416,12 +504,14 @@ set best [list inf {}]
 assign $cost 0 {} 0 best
 set assignment [lindex $best 1]
 
-# Order each chain
-# A chain takes one clock domain after the other, so it needs at most one lockup latch.
+# Order each chain towards its tail
+# A chain takes one clock domain after the other and ends in the tail's clk domain, so it
+# needs at most one lockup latch.
 set sequences {}
 foreach chain $chains band_index $assignment {
   set start [dict get $starts $chain]
-  set end [dict get $ends $chain]
+  set tail [dict get $tails $chain]
+  set end [lindex $tail 2]
   set by_domain {}
   foreach unit [lindex $bands $band_index] {
     dict lappend by_domain [lindex $unit 0] $unit
@@ -430,8 +520,14 @@ foreach chain $chains band_index $assignment {
   if {[llength $domains] > 2} {
     error "scan_stitch: band $band_index holds domains $domains"
   }
-  set best_length inf
+  set arrangements {}
   foreach arrangement [lsort -unique [list $domains [lreverse $domains]]] {
+    if {[lindex $arrangement end] eq "clk" || "clk" ni $domains} {
+      lappend arrangements $arrangement
+    }
+  }
+  set best_length inf
+  foreach arrangement $arrangements {
     set here $start
     set sequence {}
     foreach domain $arrangement {
@@ -458,16 +554,8 @@ foreach chain $chains band_index $assignment {
       set best_sequence $sequence
     }
   }
-
-  # Keep a synchronizer's first stage off the chain end
-  # Its output would then reach the scan-out pad, a second load that breaks the synchronizer.
-  set last [expr {[llength $best_sequence] - 1}]
-  while {$last > 0 && [first_stage [lindex $best_sequence $last 1]]
-         && [lindex $best_sequence $last 0] eq [lindex $best_sequence $last-1 0]} {
-    set best_sequence [linsert [lreplace $best_sequence $last $last] $last-1 [lindex $best_sequence $last]]
-    incr last -1
-  }
-  if {[first_stage [lindex $best_sequence end 1]]} {
+  lappend best_sequence $tail
+  if {[first_stage [lindex $best_sequence end 1 end]]} {
     error "scan_stitch: chain $chain ends on a synchronizer's first stage"
   }
   dict set sequences $chain $best_sequence
@@ -485,8 +573,13 @@ foreach chain $chains {
   set previous_domain ""
   set order 0
   set points [list [dict get $starts $chain]]
+  set members {}
   foreach unit [dict get $sequences $chain] {
-    lassign $unit domain inst
+    foreach inst [lindex $unit 1] {
+      lappend members [lindex $unit 0] $inst
+    }
+  }
+  foreach {domain inst} $members {
     # Insert a lockup latch between clock domains
     if {$previous ne "" && $domain ne $previous_domain} {
       set name "u_core/u_scan_lockup_${chain}_$order"

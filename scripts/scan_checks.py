@@ -9,6 +9,9 @@ import odb
 CHAINS = 8
 LENGTH_SPREAD = 8
 WIRING_LIMIT_PERCENT = 5.0
+# In scan capture the tail flop is timed through its readout pad to the next clk edge, so a long
+# wire to its scan-out buffer shows as output setup and port skew.
+TAIL_DISTANCE_LIMIT_UM = 200
 FIRST_STAGE = re.compile(r"sync.*[./]stage\[0\]")
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
 SUPPLY = ("POWER", "GROUND")
@@ -196,6 +199,59 @@ def walk(design, chain, start_net, held):
             return elements, links, False
 
 
+def terminal_loads(net, stops, repeaters=()):
+    """Input pins and ports that a net reaches, seen through the buffers and inverters that
+    repair put on it."""
+    found = [(None, bterm.getName(), repeaters) for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        output = driver_pin(inst)
+        if (REPEATER.match(inst.getMaster().getName()) and inst.getName() not in stops
+                and output is not None and output.getNet() is not None and len(repeaters) < 20):
+            found += terminal_loads(output.getNet(), stops, repeaters + (inst,))
+        else:
+            found.append((inst, iterm.getMTerm().getName(), repeaters))
+    return found
+
+
+def check_synchronizers(design):
+    """Each synchronizer's first stage drives its own second stage (D and SCD) and nothing else."""
+    stops = {inst.getName() for inst in design.scan_outs.values()}
+    stages = [inst for inst in design.block.getInsts()
+              if FIRST_STAGE.search(plain(inst.getName())) and inst.findITerm("Q") is not None]
+    if not stages:
+        fail("no synchronizer first stage found")
+        return
+    problems = 0
+    buffered = 0
+    for inst in stages:
+        net = inst.findITerm("Q").getNet()
+        loads = terminal_loads(net, stops) if net is not None else []
+
+        # Take the flop of the same synchronizer, or else the only flop on D, as the second stage
+        data_loads = [load for load, pin, _ in loads if load is not None and pin == "D"]
+        prefix = plain(inst.getName()).split("stage[0]")[0] + "stage[1]"
+        second = next((load for load in data_loads if plain(load.getName()).startswith(prefix)),
+                       data_loads[0] if len(data_loads) == 1 else None)
+        if second is None:
+            fail(f"{inst.getName()} drives no second stage")
+            problems += 1
+            continue
+        others = [f"{load.getName() if load is not None else 'port'}/{pin}" for load, pin, _ in loads
+                  if load is None or load.getName() != second.getName() or pin not in ("D", "SCD")]
+        if others:
+            fail(f"{inst.getName()} drives {', '.join(others[:3])} besides its second stage")
+            problems += 1
+            continue
+        buffered += any(repeaters for _, _, repeaters in loads)
+        print(f"  info {plain(inst.getName())} -> {plain(second.getName())}")
+    if problems == 0:
+        passed(f"{len(stages)} synchronizer first stages each drive only their own second stage"
+               f" ({buffered} through repair buffers)")
+
+
 def check_lockups(design, chain, elements):
     """A lockup latch at every change of clock domain and nowhere else."""
     problems = 0
@@ -332,15 +388,41 @@ def main():
     if problems == 0:
         passed(f"{crossings} domain changes, {lockups} lockup latches, each transparent on the launching clock's low phase")
     ends = []
-    for chain, (elements, _, _) in walked.items():
+    for chain, (elements, _, whole) in walked.items():
         flops = [inst for kind, inst in elements if kind == "flop"]
-        if flops and FIRST_STAGE.search(plain(flops[-1].getName())):
+        if whole and flops and FIRST_STAGE.search(plain(flops[-1].getName())):
             ends.append(f"chain {chain} ends on {flops[-1].getName()}")
     if ends:
         for end in ends:
             fail(end)
     else:
         passed("no chain ends on a synchronizer's first stage")
+
+    # Check the synchronizer pairs
+    print("synchronizers")
+    check_synchronizers(design)
+
+    # Measure each tail flop's distance to its scan-out buffer
+    print("tails")
+    far = []
+    for chain, (elements, _, whole) in sorted(walked.items()):
+        flops = [inst for kind, inst in elements if kind == "flop"]
+        if not whole or not flops:
+            continue
+        tail = flops[-1]
+        head = pin_point(tail.findITerm("Q"))
+        foot = pin_point(design.scan_outs[chain].findITerm("A"))
+        distance = (abs(head[0] - foot[0]) + abs(head[1] - foot[1])) / units
+        print(f"  chain {chain}: tail {plain(tail.getName())} ({design.domain(tail, 'CLK')[0]}), "
+              f"{distance:.0f} um from u_scan_out_{chain}")
+        if distance > TAIL_DISTANCE_LIMIT_UM:
+            far.append(f"chain {chain} tail {distance:.0f} um")
+    if far:
+        fail(f"tail flops over {TAIL_DISTANCE_LIMIT_UM} um from their scan-out buffer: {', '.join(far)}")
+    elif len(complete) == CHAINS:
+        passed(f"every tail flop within {TAIL_DISTANCE_LIMIT_UM} um of its scan-out buffer")
+    else:
+        fail("tail distances not measured on every chain")
 
     # Measure the scan wiring
     print("wiring")
