@@ -238,7 +238,7 @@ Normal operation
 Samples, arrivals and bins
 --------------------------
 
-Each ``adc_clk`` edge captures one word of four samples and the push marker. The core reads the words in order, and a cycle in which the FIFO is empty contributes no sample. The rules below are those of the reference model (``model/histogram.py``).
+Each rising edge of ``adc_clk`` captures one word of four samples and the push marker, the word that the ADC launched on the rising edge before. The core reads the words in order, and a cycle in which the FIFO is empty contributes no sample. The rules below are those of the reference model (``model/histogram.py``).
 
 1. Baseline: ``v = max(sample - BASELINE, 0)``.
 2. Arrival: sample ``i`` of the stream is an arrival when ``v(i) > THRESHOLD``, ``v(i) > v(i-1)`` and ``v(i) >= v(i+1)``. The neighbours of lanes 0 and 3 are taken from the previous and next words. A plateau therefore gives one arrival, on its first sample.

@@ -234,6 +234,8 @@ The end-of-accumulation latency runs from the ``adc_clk`` edge on which the ADC 
 
 The worst case is 31 cycles at nine banks (30 for a bank count that is a power of two) against the FPGA's limit of 32. The plan's table gave 27. The sequencer's registered issue, the corrector's ninth stage, which was added for timing margin, and its tenth, which splits the table read after the routed layout missed the clock there, cost one cycle each. Any stage added later must be paid for in this table. The bench measures the span as ``eoa_latency_cycles`` over 32 phases of the marker against ``clk`` and finds 30 at nine banks.
 
+The best case is one ``adc_clk`` period and 26 cycles (27.03), when the synchronizer's first edge follows the sampling edge at once, no FIFO-empty cycle follows the marker and bin 0 meets the ``ro_clk`` falling phase. The bench holds every readout to this bound, because a shorter span means that the marker's word was taken before its sampling edge.
+
 Throughput
 ----------
 

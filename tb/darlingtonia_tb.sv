@@ -569,6 +569,13 @@ module darlingtonia_tb;
   int readout_max_spacing = 0;
   int eoa_latency_last = 0;
   int eoa_latency_max = 0;
+  real eoa_span_shortest = 1.0e9;
+
+  // Fewest clk cycles from the marker's sampling edge to the ro_clk edge that
+  // takes the second word of bin 0: synchronizer and read register 2, front end
+  // 2, mapper and steering 3, issue 1, bank 3, readout mux 1, corrector 10,
+  // output register 1, half an ro_clk period 1, second word 2
+  localparam int EOA_BEST_CYCLES = 26;
 
   // Replayed case: expected values from the Python model
   bit replay_active = 1'b0;
@@ -761,10 +768,20 @@ module darlingtonia_tb;
           check_bin(readout_bin, {readout_upper, ro_data}, ro_last);
           if (readout_bin == 0) begin
             real span;
+            real shortest_ns;
             span = ($realtime - model.marker_launch) / clk_period_ns;
             eoa_latency_last = int'($floor(span));
             if (real'(eoa_latency_last) < span - 1.0e-6) eoa_latency_last++;
             if (eoa_latency_last > eoa_latency_max) eoa_latency_max = eoa_latency_last;
+            if (span < eoa_span_shortest) eoa_span_shortest = span;
+
+            // Check the short end too. The marker's word is sampled one period
+            // of its launching clock after launch, so an earlier bin 0 means
+            // the word was taken on the wrong edge.
+            shortest_ns = (words_on_clk ? clk_period_ns : adc_period_ns) + real'(EOA_BEST_CYCLES) * clk_period_ns;
+            if ($realtime - model.marker_launch < shortest_ns - 0.001)
+              error($sformatf("bin 0 sampled %0.3f ns after the marker's launch, the best case is %0.3f ns",
+                              $realtime - model.marker_launch, shortest_ns));
           end
           readout_second_word = 1'b0;
           readout_bin++;
@@ -1298,6 +1315,8 @@ module darlingtonia_tb;
       note($sformatf("latency step %0d: marker at phase %0.3f ns, %0d cycles", step, phase, eoa_latency_last));
       abort_readout(4, "latency sweep");
     end
+    note($sformatf("latency sweep: shortest span %0.3f cycles, best case %0.3f", eoa_span_shortest,
+                   adc_period_ns / clk_period_ns + real'(EOA_BEST_CYCLES)));
 
     $display("FIGURE workload_start_ns %0.0f", workload_start);
     $display("FIGURE workload_end_ns %0.0f", workload_end);
