@@ -32,7 +32,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).sum
 endef
 
 .PHONY: FORCE flow-tcl synth floorplan padring macros scan pdn global_place place ci-flow \
-        cts test_hold global_route route fill final eco gds timing-report \
+        cts test_hold clock_balance global_route route fill final eco gds timing-report \
         check-floorplan check-placed check-scan scan_stitch signoff-early clean-flow
 
 # Synthesis
@@ -88,7 +88,9 @@ $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_2_detail_place.odb flow/4_1_cts.tcl 
   $(TIMING_COMMON),4_1_cts,CTS_BUF_DISTANCE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call stage,4_2_test_hold,$(FLOW_BUILD)/4_1_cts.odb flow/4_2_test_hold.tcl \
   $(TIMING_COMMON),4_2_test_hold,ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
-$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_test_hold.odb flow/5_1_global_route.tcl \
+$(eval $(call stage,5_0_clock_balance,$(FLOW_BUILD)/4_2_test_hold.odb flow/5_0_clock_balance.tcl \
+  $(TIMING_COMMON),5_0_clock_balance,DONT_USE_CELLS))
+$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/5_0_clock_balance.odb flow/5_1_global_route.tcl \
   $(TIMING_COMMON),5_1_global_route,ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call stage,5_2_detail_route,$(FLOW_BUILD)/5_1_global_route.odb flow/5_2_detail_route.tcl \
   $(FLOW_COMMON),5_2_detail_route))
@@ -98,6 +100,7 @@ $(eval $(call stage,7_eco,$(FLOW_BUILD)/6_final.odb flow/7_eco.tcl $(TIMING_COMM
   HOLD_SLACK_MARGIN FILL_CELLS))
 cts:          $(FLOW_BUILD)/4_1_cts.odb
 test_hold:    $(FLOW_BUILD)/4_2_test_hold.odb
+clock_balance: $(FLOW_BUILD)/5_0_clock_balance.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
 route:        $(FLOW_BUILD)/5_2_detail_route.odb
 fill:         $(FLOW_BUILD)/5_3_fill.odb

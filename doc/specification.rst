@@ -156,6 +156,8 @@ Clocks and modes
      - 0
      - March C- on every macro through its BIST ports
 
+The ``clk`` tree is built by OpenROAD's tree builder with leaves of at most eight sinks, as the kit's fanout limit requires, and the builder keeps its branch points off the macros. Each macro's four clock pins hang on one buffer of their own, driven from the branch that drives the leaves of the macro's read-data registers. Clock wires longer than 450 um get repeaters along a path through the free corridors between and beside the macro strips, because Metal2 and Metal4 are blocked over the macros. The flow then balances the tree twice, on the estimated wires after the tree and on the global routes before any hold repair. It aligns the corrector's gated tree with the ungated registers at its root, moves late leaves to an earlier branch within 400 um and delays early leaves to the median. The readout registers behind their clock gate are brought to the mean arrival of the ungated registers, and the ``ro_clk`` toggle register to the latest readout register, so that the readout bus keeps its margin against ``ro_clk``.
+
 In test mode a clock multiplexer feeds the ADC-domain tree from ``clk``, the reset synchronizers are bypassed by the ``rst_n`` pad and clock gates are held open by the scan enable. The raw ``test_mode`` pad drives only these test multiplexers and is held by case analysis in every mode. The functional logic reads a synchronized copy. The scan enable is a TCK-domain register written through the TAP's SCAN instruction and gated by the ``test_mode`` pad, so it is 0 whenever ``test_mode`` is 0. The TAP controller and its registers stay off the scan chains because they hold the test configuration while the chains shift.
 
 Resets
@@ -183,6 +185,8 @@ A reset of one domain alone:
 * ``trst_n`` alone resets the TAP, the scan enable and the BIST request. The BIST engine and its result are untouched, and a request level that falls is not a start.
 
 No port accepts a transfer while the logic behind it is in reset. SPI frames are ignored while ``rst_n`` is low and for four cycles after its release, the TAP stays in Test-Logic-Reset while ``trst_n`` is low, and samples are dropped while the ADC domain is in reset.
+
+The core reset reaches its registers from the synchronizer, or in test mode from the ``rst_n`` pad through the bypass, over a tree of buf_8 cells with eight loads each, built by location at the clock tree stage. The constraints bound the pad's path to every reset pin to 8 ns, which the tree meets in the scan modes.
 
 Latency
 -------
@@ -290,7 +294,7 @@ The power workload is the bench's sustained run at the highest arrival rate that
 Test
 ----
 
-Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. No chain ends on a synchronizer's first stage. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period. In capture the inputs change 3.0 to 4.5 ns after the ``clk`` edge and the outputs are compared at the next ``clk`` edge.
+Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. A synchronizer's first stage is followed on its chain by its own second stage, so its output reaches no other flop, and no chain ends on a first stage. Each chain ends on a ``clk`` flop next to its scan-out buffer, because in capture that flop is timed to the readout pad as a port register. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period. In capture the inputs change 3.0 to 4.5 ns after the ``clk`` edge and the outputs are compared at the next ``clk`` edge.
 
 The BIST engine runs on ``clk`` and drives all macros' BIST ports at once, with each macro's BIST clock pins on the same ungated net as its functional clock pins. The engine holds the functional and the BIST memory enables low for one cycle on each side of every BIST_EN edge, as the macro's datasheet requires. The start is a level request in the TCK domain, set by Update-DR of BIST_CTRL and cleared by the returned acknowledge or by a TAP reset. In the ``clk`` domain a start is the rising edge of the synchronized request, and both the synchronizer and the edge history reset to 1, so a reset of either side alone cannot produce a start. BIST starts only when the sequencer is idle, and the sequencer refuses a START while BIST runs. Done is set two cycles after the last status change, and only done crosses to TCK through a synchronizer, so the other status bits are a qualified crossing.
 

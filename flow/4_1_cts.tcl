@@ -103,6 +103,39 @@ while {[net_fanout $enable_net] > 8} {
   incr level
 }
 
+# Rebuild the core reset's buffer tree
+# In the test modes the rst_n pad reaches every clk-domain reset pin through the bypass, bounded
+# to 8 ns. The placer's repair left a string of ten buf_2 fanout buffers there, 8.2 ns long at
+# the slow corner. They are removed and the net gets a tree of buf_8 with eight loads each.
+set bypass [$block findInst u_core/u_test_control.u_reset_core.u_bypass]
+if {$bypass eq "NULL"} {
+  error "cts: no core reset bypass"
+}
+set reset_net [[$bypass findITerm X] getNet]
+set reset_buffers {}
+set pending [list $reset_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend reset_buffers [$inst getName]
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+}
+if {[llength $reset_buffers]} {
+  remove_buffers {*}$reset_buffers
+}
+set level 0
+while {[net_fanout $reset_net] > 8} {
+  set count [buffer_load_groups $reset_net [[ord::get_db] findMaster sg13g2_buf_8] reset_core_$level]
+  puts "\[flow\] core reset level $level: $count buffers"
+  incr level
+}
+puts "\[flow\] core reset: [llength $reset_buffers] buffers replaced by $level levels"
+
 # Take the macro clock pins off the core clock
 # The tree builder puts macros on a tree of their own, balanced only coarsely against the
 # registers. The read path leaves about 1.1 ns after clock to A_DOUT, so the macro clock must
@@ -121,16 +154,14 @@ foreach inst [$block getInsts] {
 puts "\[flow\] [llength $macros] macros taken off the core clock"
 
 # Build the trees
-# The kit's fanout limit of 8 binds clock nets too, so leaves take 8 sinks at most.
-# The builder's own moves of branch points out of the macros put some of them 1.2 mm from
-# their loads, so the branch points are left where the tree puts them and legalized like any
-# cell, which moves them at most half a macro's height. Levels are balanced across the clock
-# gates, whose trees otherwise arrive up to 0.7 ns before the ungated registers.
+# The kit's fanout limit of 8 binds clock nets too, so leaves take 8 sinks at most. The
+# builder moves its branch points off the macros itself. Left to the legalizer, they were moved
+# up to 500 um after the builder had balanced the tree, and single leaves arrived 1.2 ns late.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -no_obstruction_aware -balance_levels -repair_clock_nets
+  -balance_levels -repair_clock_nets
 
 # Find the registers that take a macro's read data
 proc read_data_registers {macro} {
@@ -213,100 +244,223 @@ foreach net [sta::find_all_clk_nets] {
   set count [buffer_load_groups $net $master [$net getName]_split]
   puts "\[flow\] [$net getName]: $loads loads behind $count buffers"
 }
-# Repeat long clock wires
-# Wires from the root to the clock gates and the ADC clock mux run up to 1.3 mm, and the
-# branch points that were legalized out of a macro leave wires of 500 um. Each load more than
-# 450 um from its driver gets a repeater 450 um along the way, until no wire is longer. A clock
-# pad drives its wire weakly, so its loads get a repeater within 50 um of the pad.
-proc repeat_long_clock_wires {reach pad_reach master} {
-  set block [ord::get_db_block]
-  set added 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set changed 0
-    foreach net [sta::find_all_clk_nets] {
-      set driver ""
-      set to_pad 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        } elseif {[[[$iterm getInst] getMaster] isPad]} {
-          set to_pad 1
-        }
-      }
-      if {$driver eq "" || $to_pad} {
-        continue
-      }
-      set reach_dbu [ord::microns_to_dbu [expr {[[[$driver getInst] getMaster] isPad] ? $pad_reach : $reach}]]
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set far {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_dbu} {
-          lappend far $iterm
-        }
-      }
-      if {$far eq ""} {
-        continue
-      }
+# Find the free upright corridors past the macros
+# Metal2 and Metal4, the upright layers, are blocked over the macros, so a clock wire that would
+# cross a strip runs through the gap between its two macros or past its ends. The estimates
+# before routing see only the straight wire, and such detours read up to 1.7 ns slower at
+# global route.
+set ::core_box [$block getCoreArea]
+set ::macro_boxes {}
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
 
-      # A group whose loads lie on both sides of the driver is repeated load by load
-      set groups {}
-      foreach group [split_by_location $far] {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-          lassign [$iterm getAvgXY] found x y
-          incr sum_x $x
-          incr sum_y $y
-        }
-        set count [llength $group]
-        if {abs($sum_x / $count - $driver_x) + abs($sum_y / $count - $driver_y) > $reach_dbu} {
-          lappend groups $group
-        } else {
-          foreach iterm $group {
-            lappend groups [list $iterm]
-          }
-        }
+proc free_corridors {y1 y2} {
+  set low [expr {min($y1, $y2)}]
+  set high [expr {max($y1, $y2)}]
+  set intervals [list [list [$::core_box xMin] [$::core_box xMax]]]
+  foreach box $::macro_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$box_y1 <= $low || $box_y0 >= $high} {
+      continue
+    }
+    set next {}
+    foreach interval $intervals {
+      lassign $interval x0 x1
+      if {$box_x1 <= $x0 || $box_x0 >= $x1} {
+        lappend next $interval
+        continue
       }
-      foreach group $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-          lassign [$iterm getAvgXY] found x y
-          incr sum_x $x
-          incr sum_y $y
-        }
-        set center_x [expr {$sum_x / [llength $group]}]
-        set center_y [expr {$sum_y / [llength $group]}]
-        set fraction [expr {double($reach_dbu) / (abs($center_x - $driver_x) + abs($center_y - $driver_y))}]
+      if {$box_x0 > $x0} {
+        lappend next [list $x0 $box_x0]
+      }
+      if {$box_x1 < $x1} {
+        lappend next [list $box_x1 $x1]
+      }
+    }
+    set intervals $next
+  }
+  set wide {}
+  set margin [ord::microns_to_dbu 8.0]
+  foreach interval $intervals {
+    lassign $interval x0 x1
+    if {$x1 - $x0 > 2 * $margin} {
+      lappend wide [list [expr {$x0 + $margin}] [expr {$x1 - $margin}]]
+    }
+  }
+  return $wide
+}
+
+# Pick the x at which a wire between two points runs upright
+# Within the points' own span where a corridor allows, else in the corridor nearest both.
+proc upright_x {x1 y1 x2 y2} {
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set best $x1
+  set best_cost inf
+  foreach corridor [free_corridors $y1 $y2] {
+    lassign $corridor x0 x3
+    if {$x3 >= $low_x && $x0 <= $high_x} {
+      return [expr {min(max($x1, $x0), $x3)}]
+    }
+    set center [expr {($x0 + $x3) / 2}]
+    set cost [expr {abs($x1 - $center) + abs($x2 - $center)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $center
+    }
+  }
+  return $best
+}
+
+# Give the repeater positions along the wire from a driver to a group of loads
+# The wire runs across to its upright x, up or down, then across to the loads, and no piece is
+# longer than the reach. The first piece from a pad is at most the pad's reach.
+proc repeater_points {x1 y1 x2 y2 reach first_reach} {
+  set xu [upright_x $x1 $y1 $x2 $y2]
+  set corners [list [list $x1 $y1] [list $xu $y1] [list $xu $y2] [list $x2 $y2]]
+  set total [expr {abs($xu - $x1) + abs($y2 - $y1) + abs($x2 - $xu)}]
+  set breaks {}
+  if {$first_reach < $reach && $total > $first_reach} {
+    lappend breaks $first_reach
+  }
+  set breaks [lsort -real -unique [concat 0 $breaks $total]]
+  set positions {}
+  foreach from [lrange $breaks 0 end-1] to [lrange $breaks 1 end] {
+    set pieces [expr {max(1, int(ceil(($to - $from) / double($reach))))}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+      lappend positions [expr {$from + ($to - $from) * $piece / double($pieces)}]
+    }
+  }
+  set points {}
+  foreach position [lrange $positions 0 end-1] {
+    set walked 0.0
+    foreach start [lrange $corners 0 end-1] stop [lrange $corners 1 end] {
+      lassign $start sx sy
+      lassign $stop ex ey
+      set length [expr {abs($ex - $sx) + abs($ey - $sy)}]
+      if {$position <= $walked + $length && $length > 0} {
+        set fraction [expr {($position - $walked) / $length}]
+        lappend points [list [expr {int($sx + $fraction * ($ex - $sx))}] [expr {int($sy + $fraction * ($ey - $sy))}]]
+        break
+      }
+      set walked [expr {$walked + $length}]
+    }
+  }
+  return $points
+}
+
+# Split loads into clusters that lie close together
+proc cluster_loads {iterms} {
+  set gap [ord::microns_to_dbu 150.0]
+  set clusters {}
+  set current {}
+  set last_y ""
+  foreach item [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] 2] $iterm}]] {
+    lassign $item y iterm
+    if {$last_y ne "" && $y - $last_y > $gap} {
+      lappend clusters $current
+      set current {}
+    }
+    lappend current $iterm
+    set last_y $y
+  }
+  lappend clusters $current
+  set result {}
+  foreach cluster $clusters {
+    set current {}
+    set last_x ""
+    foreach item [lsort -integer -index 0 [lmap iterm $cluster {list [lindex [$iterm getAvgXY] 1] $iterm}]] {
+      lassign $item x iterm
+      if {$last_x ne "" && $x - $last_x > 2 * $gap} {
+        lappend result $current
+        set current {}
+      }
+      lappend current $iterm
+      set last_x $x
+    }
+    lappend result $current
+  }
+  return $result
+}
+
+# Repeat long clock wires and route them past the macros
+# Each load whose wire is longer than the reach gets a chain of repeaters along that wire. A clock pad drives its wire weakly, so its loads get a repeater
+# within 50 um of the pad.
+proc repeat_clock_wires {reach pad_reach master} {
+  set block [ord::get_db_block]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set added 0
+  foreach net [sta::find_all_clk_nets] {
+    # Leave the nets between the pads and the ports alone
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set to_pad 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isPad]} {
+        set to_pad 1
+      }
+    }
+    if {$driver eq "" || $to_pad} {
+      continue
+    }
+    set first_reach [ord::microns_to_dbu [expr {[[[$driver getInst] getMaster] isPad] ? $pad_reach : $reach}]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {[llength [repeater_points $driver_x $driver_y $x $y $reach_dbu $first_reach]] > 0} {
+        lappend far $iterm
+      }
+    }
+    if {$far eq ""} {
+      continue
+    }
+    foreach group [cluster_loads $far] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      set feed $net
+      foreach point [repeater_points $driver_x $driver_y $center_x $center_y $reach_dbu $first_reach] {
         set name clock_repeater_$added
         set buffer [odb::dbInst_create $block $master $name]
         set repeated [odb::dbNet_create $block ${name}_net]
         $repeated setSigType CLOCK
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $feed
         [$buffer findITerm X] connect $repeated
+        $buffer setLocation {*}$point
+        $buffer setPlacementStatus PLACED
+        set feed $repeated
+        incr added
+      }
+      if {$feed ne $net} {
         foreach iterm $group {
           $iterm disconnect
-          $iterm connect $repeated
+          $iterm connect $feed
         }
-        $buffer setLocation [expr {int($driver_x + $fraction * ($center_x - $driver_x))}] \
-          [expr {int($driver_y + $fraction * ($center_y - $driver_y))}]
-        $buffer setPlacementStatus PLACED
-        incr added
-        incr changed
       }
-    }
-    if {$changed == 0} {
-      break
     }
   }
   return $added
 }
-set repeaters [repeat_long_clock_wires 450.0 50.0 [[ord::get_db] findMaster sg13g2_buf_16]]
-puts "\[flow\] $repeaters repeaters on long clock wires"
+set repeaters [repeat_clock_wires 450.0 50.0 [[ord::get_db] findMaster sg13g2_buf_16]]
+puts "\[flow\] $repeaters repeaters on long clock wires and past the macros"
 protect_cells 0
 global_connect
 protect_cells 1
@@ -321,99 +475,18 @@ estimate_parasitics -placement
 # budgets follow the tree.
 read_propagated_constraints
 estimate_parasitics -placement
-report_clock_skew -setup
-report_clock_skew -hold
 report_scenes 4_1_cts_tree
 
-# Align the readout port registers with the core's registers and ro_clk with its data
-# The readout registers sit behind the serializer's clock gate, and their clock can reach them
-# well before the core's registers, which spreads the port registers beyond the skew limit, or
-# well after the ro_clk toggle register, which costs the readout bus its setup margin against
-# ro_clk (0.56 ns short at sign-off with the data 0.4 ns late). Delay cells after the gate bring
-# the readout registers to the mean arrival of the ungated tree's registers when they are early,
-# and delay cells in front of the toggle register bring it to the later of the two.
-proc clock_arrival {inst} {
-  get_property [get_pins [$inst getName]/CLK] arrival_max_rise
-}
+# Balance the trees on the estimated wires
+balance_clock_trees cts_balance {estimate_parasitics -placement}
+protect_cells 0
+global_connect
+protect_cells 1
+report_clock_skew -setup
+report_clock_skew -hold
 
-proc mean_arrival {insts} {
-  set sum 0.0
-  foreach inst $insts {
-    set sum [expr {$sum + [clock_arrival $inst]}]
-  }
-  expr {$sum / [llength $insts]}
-}
-
-# Put a delay cell between a clock net and some of its loads
-proc delay_loads {net loads master name} {
-  set block [ord::get_db_block]
-  lassign [[lindex $loads 0] getAvgXY] found x y
-  set cell [odb::dbInst_create $block $master $name]
-  set delayed [odb::dbNet_create $block ${name}_net]
-  $delayed setSigType CLOCK
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $delayed
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return $delayed
-}
-
-set leaf_registers {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
-      && [string match "clknet_*core_clk_regs" [[$clock_pin getNet] getName]]} {
-    lappend leaf_registers $inst
-  }
-}
-set target [mean_arrival $leaf_registers]
-puts [format "\[flow\] %d registers on the ungated leaves, mean clock arrival %.3f ns" [llength $leaf_registers] $target]
-
-set toggle [$block findInst {u_core/u_readout_serializer.ro_clk$_DFF_PN0_}]
-set readout {}
-foreach inst [$block getInsts] {
-  if {[string match {u_core/u_readout_serializer.ro_[dlv]*} [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend readout $inst
-  }
-}
-if {$toggle eq "NULL" || [llength $readout] < 18} {
-  error "cts: cannot find the ro_clk toggle register and the readout registers"
-}
-set gate [$block findInst {u_core/u_readout_serializer.u_data_gate.u_gate}]
-set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set fine [[ord::get_db] findMaster sg13g2_buf_2]
-set readout_net [[$gate findITerm GCLK] getNet]
-set toggle_pin [$toggle findITerm CLK]
-for {set step 0} {$step < 16} {incr step} {
-  set readout_arrival [mean_arrival $readout]
-  set readout_early [expr {$target - $readout_arrival}]
-  set toggle_early [expr {max($target, $readout_arrival) - [clock_arrival $toggle]}]
-  puts [format "\[flow\] readout registers %.3f ns before the core, ro_clk toggle register %.3f ns before them" \
-    $readout_early $toggle_early]
-  if {$readout_early < 0.1 && $toggle_early < 0.1} {
-    break
-  }
-  if {$readout_early >= 0.1} {
-    set loads {}
-    foreach iterm [$readout_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set master [expr {$readout_early > 0.5 ? $coarse : $fine}]
-    set readout_net [delay_loads $readout_net $loads $master readout_clock_delay_$step]
-  }
-  if {$toggle_early >= 0.1} {
-    set master [expr {$toggle_early > 0.5 ? $coarse : $fine}]
-    delay_loads [$toggle_pin getNet] [list $toggle_pin] $master ro_clk_delay_$step
-  }
-  legalize
-  estimate_parasitics -placement
-}
+# Align the readout port registers on the estimated wires
+align_readout_clocks cts_readout {legalize; estimate_parasitics -placement}
 protect_cells 0
 global_connect
 protect_cells 1

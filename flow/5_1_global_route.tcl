@@ -2,20 +2,18 @@
 
 source flow/common.tcl
 source flow/scenes.tcl
-open_design 4_2_test_hold
+open_design 5_0_clock_balance
 set ::clock_tree_built 1
 define_scenes
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
 set congestion_report $::env(FLOW_BUILD)/reports/5_1_global_route.congestion.rpt
 
-# Route the nets
+# Restore the pin access of the routed cells
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 
 # Repair slew and capacitance on the routed wires
 estimate_parasitics -global_routing
-report_scenes 5_1_global_route_routed
 repair_electrical
 global_route -start_incremental
 legalize

@@ -34,13 +34,6 @@ proc routing_markers {} {
   return $count
 }
 
-# Extract the routed wires again and annotate every scene
-proc extract_again {spef} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-
 # Report what is left to fix
 proc remaining {stage} {
   report_scenes $stage
@@ -83,16 +76,15 @@ proc slow_clock_drivers {limit} {
 }
 
 # Find what is left to fix
-# The repair works on the extracted wires alone. Estimates from a global route cannot be
-# mixed with them (EST-0104), so the repair mostly resizes and inserts hold buffers.
-extract_routed $reports/7_eco.spef
+# The final stage's extraction is read back, because extracting here would drop the router's
+# patches from the database that this stage saves.
+read_spef $reports/6_final.spef
 lassign [remaining 7_eco_before] setup hold antennas
 set markers [routing_markers]
 set clock_drivers [slow_clock_drivers 0.2]
 puts "\[flow\] 7_eco: $markers routing markers, [llength $clock_drivers] clock drivers over 0.2 ns of slew"
 
 # Keep the routed database as it is when there is nothing to change
-# Extraction drops the router's patches, so the database of this session is not saved.
 if {$setup >= 0.0 && $hold >= 0.0 && $markers == 0 && $antennas == 0 && $clock_drivers eq ""} {
   puts "\[flow\] 7_eco: nothing to change"
   keep_routed_views
@@ -101,6 +93,33 @@ if {$setup >= 0.0 && $hold >= 0.0 && $markers == 0 && $antennas == 0 && $clock_d
 set setup_before $setup
 set hold_before $hold
 
+# Record every cell and connection before the change
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+remove_fillers
+set cells_before [cell_state]
+set nets_before [net_state]
+global_route -start_incremental
+
 # Upsize the clock drivers with slow edges
 foreach driver $clock_drivers {
   replace_cell [$driver getName] sg13g2_buf_16
@@ -108,7 +127,6 @@ foreach driver $clock_drivers {
 puts "\[flow\] 7_eco: [llength $clock_drivers] clock drivers upsized"
 
 # Repair on the extracted wires
-remove_fillers
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
 repair_electrical
@@ -118,19 +136,60 @@ if {$hold < 0.0} {
 if {$setup < 0.0} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 }
-legalize
-check_placement -verbose
 
-# Route again
-# Partial wires of moved cells broke the router (DRT-1010), so every signal wire is removed
-# and the nets are routed afresh on new guides. A second round of repair and routing lost
-# what the first had gained, so there is one round.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Legalize the new and resized cells only
+# Every other cell is locked, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_eco.congestion.rpt
+legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# The routed cells were placed without the repair's padding, so it is left out of the check
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# Take the wires off every net whose cells or pins changed
+set cells_after [cell_state]
+set nets_after [net_state]
+set changed {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set changed $name 1
+  }
+}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      if {![dict exists $changed [[$iterm getInst] getName]]} {
+        continue
+      }
+      set redo 1
+      break
+    }
+  }
+  if {$redo} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "\[flow\] 7_eco: [dict size $changed] cells new or changed, $touched nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $reports/7_eco.congestion.rpt
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
 route_in_detail $reports/7_eco.drc.rpt
 
@@ -158,12 +217,10 @@ write_final_views
 report_design_area
 
 # Time the result on extracted wires
-extract_again $reports/7_eco.spef
+extract_routed $reports/7_eco.spef
 lassign [remaining 7_eco_after] setup hold antennas
 
 # Keep the routed database if the change made it worse
-# The full reroute can give repaired nets new and longer routes: one such round lost 1 ns of
-# setup on the corrector's multiplier slices (runs/routing_pocket_keepout.rst).
 if {$setup < $setup_before || $hold < min($hold_before, 0.0)} {
   puts [format "\[flow\] 7_eco: setup %.3f ns and hold %.3f ns against %.3f and %.3f before, keeping the routed database" \
     $setup $hold $setup_before $hold_before]
