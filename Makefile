@@ -108,9 +108,8 @@ final:        $(FLOW_BUILD)/6_final.odb
 eco:          $(FLOW_BUILD)/7_eco.odb
 
 # GDS
-# The final DEF is streamed with the kit's cell, pad, bond-pad and SRAM layouts. The bond pads
-# get their metal exits, and the kit's seal ring and fill and our own metal, Activ and GatPoly
-# fill are added in the top cell.
+# The final DEF is streamed with the kit's cell, pad, bond-pad and SRAM layouts, and the kit's
+# seal ring and fill and our own metal, Activ and GatPoly fill are added in the top cell.
 FINAL_DIR    := $(FLOW_BUILD)/final
 FINAL_GDS    := $(FINAL_DIR)/$(DESIGN_NAME).gds
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -120,8 +119,7 @@ KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -
 STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 # The SRAM's LEF names bit-cell kit cells that its GDS leaves empty
 SRAM_EMPTY_CELLS = RM_IHPSG13_2P_BITKIT_16x2_.*
-$(FINAL_GDS): $(FLOW_BUILD)/7_eco.odb scripts/gds_pins.py scripts/pad_exits.py scripts/metal_fill.py \
-              scripts/activ_fill.py
+$(FINAL_GDS): $(FLOW_BUILD)/7_eco.odb scripts/gds_pins.py scripts/metal_fill.py scripts/activ_fill.py
 	@echo "[flow] GDS"
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
@@ -132,9 +130,7 @@ $(FINAL_GDS): $(FLOW_BUILD)/7_eco.odb scripts/gds_pins.py scripts/pad_exits.py s
 	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds_stream.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/6_gds_stream.log; exit 1; }
-	$(PYTHON_EXE) scripts/pad_exits.py --top $(DESIGN_NAME) $(FINAL_DIR)/streamed.gds $(FINAL_DIR)/exits.gds \
-	  > $(FLOW_BUILD)/logs/6_gds_pad_exits.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/6_gds_pad_exits.log; exit 1; }
-	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FINAL_DIR)/exits.gds \
+	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FINAL_DIR)/streamed.gds \
 	  -rd output=$(FINAL_DIR)/sealed.gds $$($(PYTHON) scripts/gds_pins.py --die-size $(FINAL_DIR)/$(DESIGN_NAME).def) \
 	  > $(FLOW_BUILD)/logs/6_gds_sealring.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/6_gds_sealring.log; exit 1; }
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL_DIR)/filled.gds -rd no_activ \
