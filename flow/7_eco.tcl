@@ -127,14 +127,20 @@ foreach driver $clock_drivers {
 puts "\[flow\] 7_eco: [llength $clock_drivers] clock drivers upsized"
 
 # Repair on the extracted wires
+# Slew, capacitance and fanout are left to the earlier stages. Repaired here, they put fanout
+# and wire buffers on routed nets of the multiplier's critical paths, and the round lost 0.27
+# to 0.30 ns of setup. Setup goes first, so that hold buffers are placed against the repaired
+# paths.
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
-repair_electrical
-if {$hold < 0.0} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-}
+# Setup is repaired by sizing and pin swaps alone. Rebuffering builds its trees from the global
+# routes, which failed on a routed net (RSZ-0074), and new buffers bring new wires.
 if {$setup < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+}
+if {$hold < 0.0} {
+  repair_timing -hold -hold_margin 0.05 -verbose
 }
 
 # Legalize the new and resized cells only
