@@ -65,8 +65,8 @@ def half_perimeter(points):
 
 
 def clock_source(net):
-    """The cell at the root of a clock net, past buffers, inverters and clock gates, with the
-    number of inversions on the way."""
+    """The cell at the root of a clock net, past buffers, delay cells, inverters and clock gates,
+    with the number of inversions on the way."""
     inversions = 0
     for _ in range(100):
         if net is None:
@@ -76,7 +76,7 @@ def clock_source(net):
             return None, inversions
         inst = driver.getInst()
         master = inst.getMaster().getName()
-        if re.match(r"sg13g2_(buf|inv)_", master):
+        if re.match(r"sg13g2_(buf|inv|dlygate\w*)_", master):
             inversions += master.startswith("sg13g2_inv_")
             net = inst.findITerm("A").getNet()
         elif re.match(r"sg13g2_s?lgcp_", master):
