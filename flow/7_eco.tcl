@@ -143,6 +143,147 @@ if {$hold < 0.0} {
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 
+# Align the ADC-domain tree with clk in the scan modes
+# In the scan modes the ADC-domain tree runs from clk through the clock multiplexer, which takes
+# clk near the root, and its registers arrived 1.2 ns before the mean of the clk registers at
+# the slow corner (port skew at sign-off in capture). Buffers in front of the multiplexer's clk
+# input bring the ADC-domain registers' test-mode arrival to that mean. This session times the
+# functional mode, in which that input is not selected, so the test-mode arrival is formed from
+# the arrival at the input, the multiplexer's delay and the tree's own latency.
+set clock_mux ""
+foreach inst [$block getInsts] {
+  if {[string match "*adc_clock_mux*" [$inst getName]] && [string match "sg13g2_mux2_*" [[$inst getMaster] getName]]} {
+    set clock_mux $inst
+  }
+}
+if {$clock_mux eq ""} {
+  error "7_eco: no ADC clock multiplexer"
+}
+set adc_registers {}
+set core_registers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set clock_net [[$clock_pin getNet] getName]
+  if {[string match "clknet_*adc_clock" $clock_net]} {
+    lappend adc_registers $inst
+  } elseif {[string match "clknet_*core_clk_regs" $clock_net]} {
+    lappend core_registers $inst
+  }
+}
+set mux_name [$clock_mux getName]
+set tree_latency [expr {[mean_arrival $adc_registers] - [get_property [get_pins $mux_name/X] arrival_max_rise]}]
+set mux_delay [expr {[get_property [get_pins $mux_name/X] arrival_max_rise] - [get_property [get_pins $mux_name/A0] arrival_max_rise]}]
+set core_mean [mean_arrival $core_registers]
+set test_input [$clock_mux findITerm A1]
+for {set step 0} {$step < 6} {incr step} {
+  set test_arrival [expr {[get_property [get_pins $mux_name/A1] arrival_max_rise] + $mux_delay + $tree_latency}]
+  set gap [expr {$core_mean - $test_arrival}]
+  puts [format "\[flow\] 7_eco: ADC-domain registers in test mode %.3f ns before the clk registers" $gap]
+  if {$gap < 0.1} {
+    break
+  }
+  for {set index 0} {$index < max(1, int($gap / 0.15))} {incr index} {
+    delay_clock_pin $test_input [[ord::get_db] findMaster sg13g2_buf_4] test_clock_delay_${step}_$index
+  }
+}
+
+# Delay the sample inputs
+# With the ADC-domain tree aligned to clk in the scan modes, its registers take the sample pins
+# 1.2 ns later, and in capture, where the tester changes those pins 3.0 ns after the clk edge,
+# their hold failed by up to 0.67 ns. Two delay cells behind each sample pad cover that. In the
+# functional mode they cost the sample window about 1.2 ns of its 3.5 ns of setup slack and add
+# hold margin.
+set sample_pads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pad_(adc_data_\d+|push_in)$} [$inst getName]]} {
+    lappend sample_pads $inst
+  }
+}
+if {[llength $sample_pads] != 25} {
+  error "7_eco: found [llength $sample_pads] sample pads, expected 25"
+}
+foreach pad $sample_pads {
+  for {set index 0} {$index < 2} {incr index} {
+    set net [[$pad findITerm p2c] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set delayed [delay_loads $net $loads [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] \
+      sample_delay_[$pad getName]_$index]
+    lassign [[$pad findITerm p2c] getAvgXY] found x y
+    [$block findInst sample_delay_[$pad getName]_$index] setLocation $x $y
+  }
+}
+puts "\[flow\] 7_eco: delay cells behind [llength $sample_pads] sample pads"
+
+# Delay the scan data into the chain heads
+# In capture the tester changes adc_data[7:0] 3.0 ns after the clk edge at the pin, while the
+# chain heads' clock comes through the whole clk tree, 4.3 ns at the slow corner, so their
+# scan-data pins missed hold by up to 0.40 ns at sign-off. A delay cell in front of each head's
+# SCD pin covers that. The scan-in setup budgets leave several ns, and this mode's session does
+# not see the path.
+set chain_map [open $::env(FLOW_BUILD)/reports/scan_chains.tsv]
+set heads 0
+foreach line [lrange [split [read $chain_map] "\n"] 1 end] {
+  lassign [split $line "\t"] chain order instance domain kind
+  if {$order ne "1" || $kind ne "flop"} {
+    continue
+  }
+  set head [$block findInst $instance]
+  if {$head eq "NULL"} {
+    error "7_eco: no chain head $instance"
+  }
+  set scan_data [$head findITerm SCD]
+  delay_loads [$scan_data getNet] [list $scan_data] [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] \
+    chain_head_delay_$chain
+  incr heads
+}
+close $chain_map
+if {$heads != 8} {
+  error "7_eco: found $heads chain heads, expected 8"
+}
+puts "\[flow\] 7_eco: delay cells in front of $heads chain heads"
+
+# Upsize the drivers of macro pins near their slew limit
+# The macros' input pins allow 0.595 ns of slew at the slow corner, and a buf_2 fanout buffer
+# on the BIST address reached 0.668 ns at sign-off. Each driving buffer of a pin over 0.5 ns
+# gets the next size, twice at most.
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 0} {$pass < 2} {incr pass} {
+  set upsized {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slew [get_property [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {![string is double -strict $slew] || $slew < 0.5} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set index [lsearch $buffer_sizes [[[$driver getInst] getMaster] getName]]
+        if {[$driver isOutputSignal] && $index >= 0 && $index < 3 && [[$driver getInst] getName] ni $upsized} {
+          replace_cell [[$driver getInst] getName] [lindex $buffer_sizes $index+1]
+          lappend upsized [[$driver getInst] getName]
+        }
+      }
+    }
+  }
+  puts "\[flow\] 7_eco: [llength $upsized] drivers of macro pins upsized"
+  if {$upsized eq ""} {
+    break
+  }
+}
+
 # Legalize the new and resized cells only
 # Every other cell is locked, so that its wires stay valid.
 set locked {}
