@@ -193,9 +193,11 @@ for {set step 0} {$step < 6} {incr step} {
 # Delay the sample inputs
 # With the ADC-domain tree aligned to clk in the scan modes, its registers take the sample pins
 # 1.2 ns later, and in capture, where the tester changes those pins 3.0 ns after the clk edge,
-# their hold failed by up to 0.67 ns. Two delay cells behind each sample pad cover that. In the
-# functional mode they cost the sample window about 1.2 ns of its 3.5 ns of setup slack and add
-# hold margin.
+# their hold failed by up to 0.67 ns. The chain heads' scan-data pins, which the scan-in pads
+# reach, missed by up to 0.40 ns. Two delay cells behind each sample pad cover both. In the
+# functional mode they cost the sample window about 1.5 ns of its 3.5 ns of setup slack, and
+# the scan-in bound of 9 ns keeps about 0.5 ns. A third cell in front of each chain head broke
+# that bound by 0.34 ns.
 set sample_pads {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_pad_(adc_data_\d+|push_in)$} [$inst getName]]} {
@@ -221,34 +223,6 @@ foreach pad $sample_pads {
   }
 }
 puts "\[flow\] 7_eco: delay cells behind [llength $sample_pads] sample pads"
-
-# Delay the scan data into the chain heads
-# In capture the tester changes adc_data[7:0] 3.0 ns after the clk edge at the pin, while the
-# chain heads' clock comes through the whole clk tree, 4.3 ns at the slow corner, so their
-# scan-data pins missed hold by up to 0.40 ns at sign-off. A delay cell in front of each head's
-# SCD pin covers that. The scan-in setup budgets leave several ns, and this mode's session does
-# not see the path.
-set chain_map [open $::env(FLOW_BUILD)/reports/scan_chains.tsv]
-set heads 0
-foreach line [lrange [split [read $chain_map] "\n"] 1 end] {
-  lassign [split $line "\t"] chain order instance domain kind
-  if {$order ne "1" || $kind ne "flop"} {
-    continue
-  }
-  set head [$block findInst $instance]
-  if {$head eq "NULL"} {
-    error "7_eco: no chain head $instance"
-  }
-  set scan_data [$head findITerm SCD]
-  delay_loads [$scan_data getNet] [list $scan_data] [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] \
-    chain_head_delay_$chain
-  incr heads
-}
-close $chain_map
-if {$heads != 8} {
-  error "7_eco: found $heads chain heads, expected 8"
-}
-puts "\[flow\] 7_eco: delay cells in front of $heads chain heads"
 
 # Upsize the drivers of macro pins near their slew limit
 # The macros' input pins allow 0.595 ns of slew at the slow corner, and a buf_2 fanout buffer
