@@ -30,3 +30,14 @@ routing_pocket_keepout,2026-12-25,afac890,global_route,-0.713,-32.65,-0.390,0,,6
 routing_pocket_keepout,2026-12-25,afac890,detail_route,,,,0,0,697600,57.0,no router marker
 routing_pocket_keepout,2026-12-25,afac890,final,-1.200,-14.82,-0.011,0,0,697927,57.0,extracted; bank 2 read_count loop through hold delay cells; multiplier slices; mapper offset
 routing_pocket_keepout,2026-12-25,0ce6c57,eco,-1.200,-14.82,-0.011,0,0,697927,57.0,the ECO round read -2.180 ns setup and -0.297 ns hold after its reroute; the stage kept the routed database
+routing_clock_balance,2026-12-25,d4e8a86,detail_place,0.213,0.00,-0.440,,,569015,55.0,chains end next to their scan-out buffers; synchronizer pairs kept together
+routing_clock_balance,2026-12-25,d4e8a86,cts,0.148,0.00,0.049,,,675285,57.0,tree builder keeps branch points off the macros; 147 repeaters; 58 late leaves moved and 52 early ones delayed; core reset on a buf_8 tree
+routing_clock_balance,2026-12-25,d4e8a86,test_hold,0.210,0.00,0.100,,,678271,57.0,scan_capture with the scan enable free
+routing_clock_balance,2026-12-25,d4e8a86,clock_balance,-4.066,-178.41,-0.742,0,,,57.0,global routes before repair; 15 late leaves moved and 203 early ones delayed (299 buffers)
+routing_clock_balance,2026-12-25,d4e8a86,global_route,-0.757,-7.52,-0.042,0,,705756,57.0,multiplier product registers against operands from late leaves
+routing_clock_balance,2026-12-25,d4e8a86,detail_route,,,,0,0,706333,58.0,no router marker
+routing_clock_balance,2026-12-25,d4e8a86,final,-0.684,-4.02,-0.078,0,0,706333,58.0,extracted; mapper bin_valid and multiplier product registers
+routing_clock_balance,2026-12-25,d4e8a86,eco,-0.950,-7.03,0.063,0,0,,58.0,trial ECO with slew and fanout repair on the routed nets; not kept
+routing_clock_balance,2026-12-25,b876928,eco,-0.419,-1.21,0.046,0,0,706710,58.0,sizing and pin swaps for setup then 6 hold buffers; only the touched nets rerouted
+routing_clock_balance,2026-12-25,b876928,eco,-0.482,-1.65,0.049,0,0,,58.0,trial ECO that balanced the trees again on the extraction first; not adopted
+routing_clock_balance,2026-12-25,ed36c9e,eco,-0.424,-1.20,0.046,0,0,707721,57.5,scan-mode alignment of the ADC-domain tree; two delay cells behind each sample pad; macro-pin drivers upsized; the final layout
