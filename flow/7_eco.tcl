@@ -195,9 +195,9 @@ for {set step 0} {$step < 6} {incr step} {
 # 1.2 ns later, and in capture, where the tester changes those pins 3.0 ns after the clk edge,
 # their hold failed by up to 0.67 ns. The chain heads' scan-data pins, which the scan-in pads
 # reach, missed by up to 0.40 ns. Two delay cells behind each sample pad cover both. In the
-# functional mode they cost the sample window about 1.5 ns of its 3.5 ns of setup slack, and
-# the scan-in bound of 9 ns keeps about 0.5 ns. A third cell in front of each chain head broke
-# that bound by 0.34 ns.
+# functional mode they leave the sample window 1.7 ns of setup slack and the 9 ns scan-in
+# bound 0.07 ns at sign-off. A third cell in front of each chain head broke that bound by
+# 0.34 ns.
 set sample_pads {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_pad_(adc_data_\d+|push_in)$} [$inst getName]]} {
