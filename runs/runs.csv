@@ -41,3 +41,5 @@ routing_clock_balance,2026-12-25,d4e8a86,eco,-0.950,-7.03,0.063,0,0,,58.0,trial 
 routing_clock_balance,2026-12-25,b876928,eco,-0.419,-1.21,0.046,0,0,706710,58.0,sizing and pin swaps for setup then 6 hold buffers; only the touched nets rerouted
 routing_clock_balance,2026-12-25,b876928,eco,-0.482,-1.65,0.049,0,0,,58.0,trial ECO that balanced the trees again on the extraction first; not adopted
 routing_clock_balance,2026-12-25,ed36c9e,eco,-0.424,-1.20,0.046,0,0,707721,57.5,scan-mode alignment of the ADC-domain tree; two delay cells behind each sample pad; macro-pin drivers upsized; the final layout
+clock_trial_no_obstruction,2026-12-25,d4e8a86,cts,-0.325,-3.80,-0.891,,,,57.0,corridor repeaters with -no_obstruction_aware; leaves 3.78 to 6.11 ns at the estimates; not adopted
+clock_trial_pad_repeaters,2026-12-25,d4e8a86,global_route,,,,81,,,57.0,repeaters also on the nets between the clock pads and their ports; 81 overflow in the pad ring; nets with a port left alone since
