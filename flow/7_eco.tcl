@@ -2,48 +2,12 @@
 
 source flow/common.tcl
 source flow/scenes.tcl
+source flow/eco.tcl
 open_design 6_final
 set ::clock_tree_built 1
 define_scenes
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
-
-# Make the routed stage's views the final ones
-# The copy gets the current time, so that make sees the stage as built.
-proc keep_routed_views {} {
-  file copy -force $::env(FLOW_BUILD)/6_final.odb $::env(FLOW_BUILD)/7_eco.odb
-  file mtime $::env(FLOW_BUILD)/7_eco.odb [clock seconds]
-  foreach view [glob $::env(FLOW_BUILD)/final_routed/*] {
-    file copy -force $view $::env(FLOW_BUILD)/final/
-  }
-}
-
-# Count the router's markers
-proc routing_markers {} {
-  set count 0
-  set file $::env(FLOW_BUILD)/reports/5_2_detail_route.drc.rpt
-  if {[file exists $file]} {
-    set stream [open $file]
-    foreach line [split [read $stream] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
-    }
-    close $stream
-  }
-  return $count
-}
-
-# Report what is left to fix
-proc remaining {stage} {
-  report_scenes $stage
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set antennas [check_antennas]
-  puts [format "\[flow\] %s: worst setup %.3f ns, worst hold %.3f ns, %d antenna nets" \
-    $stage $setup $hold $antennas]
-  list $setup $hold $antennas
-}
 
 # Find the clock drivers whose loads see a slow clock edge
 # Sign-off holds every clock-tree pin to 150 ps at the typical corner, about 0.2 ns at slow.
@@ -80,41 +44,19 @@ proc slow_clock_drivers {limit} {
 # patches from the database that this stage saves.
 read_spef $reports/6_final.spef
 lassign [remaining 7_eco_before] setup hold antennas
-set markers [routing_markers]
+set markers [routing_markers $reports/5_2_detail_route.drc.rpt]
 set clock_drivers [slow_clock_drivers 0.2]
 puts "\[flow\] 7_eco: $markers routing markers, [llength $clock_drivers] clock drivers over 0.2 ns of slew"
 
 # Keep the routed database as it is when there is nothing to change
 if {$setup >= 0.0 && $hold >= 0.0 && $markers == 0 && $antennas == 0 && $clock_drivers eq ""} {
   puts "\[flow\] 7_eco: nothing to change"
-  keep_routed_views
+  keep_earlier_views 6_final 7_eco $::env(FLOW_BUILD)/final_routed
   exit
 }
 set setup_before $setup
 set hold_before $hold
 
-# Record every cell and connection before the change
-proc cell_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-proc net_state {} {
-  set state {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
 remove_fillers
 set cells_before [cell_state]
 set nets_before [net_state]
@@ -258,79 +200,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
-# Legalize the new and resized cells only
-# Every other cell is locked, so that its wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The routed cells were placed without the repair's padding, so it is left out of the check
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-
-# Take the wires off every net whose cells or pins changed
-set cells_after [cell_state]
-set nets_after [net_state]
-set changed {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    dict set changed $name 1
-  }
-}
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-  if {!$redo} {
-    foreach iterm [$net getITerms] {
-      if {![dict exists $changed [[$iterm getInst] getName]]} {
-        continue
-      }
-      set redo 1
-      break
-    }
-  }
-  if {$redo} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "\[flow\] 7_eco: [dict size $changed] cells new or changed, $touched nets to route again"
-
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $reports/7_eco.congestion.rpt
-set_thread_count $::env(DETAIL_ROUTE_THREADS)
-route_in_detail $reports/7_eco.drc.rpt
-
-# Repair the antennas that are left, with a jumper to a higher layer at last
-for {set extra 1} {$extra <= 3 && [check_antennas]} {incr extra} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
-}
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -jumper_only
-  detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
-}
-set_thread_count $::env(NUM_CORES)
-check_antennas -report_file $reports/7_eco.antennas.rpt
-
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-protect_cells 0
-global_connect
-protect_cells 1
+# Legalize the new and resized cells, route the touched nets and fill the rows again
+route_changes 7_eco $cells_before $nets_before
 
 # Save the routed database before extraction, which drops the router's patches
 save_stage 7_eco
@@ -345,5 +216,5 @@ lassign [remaining 7_eco_after] setup hold antennas
 if {$setup < $setup_before || $hold < min($hold_before, 0.0)} {
   puts [format "\[flow\] 7_eco: setup %.3f ns and hold %.3f ns against %.3f and %.3f before, keeping the routed database" \
     $setup $hold $setup_before $hold_before]
-  keep_routed_views
+  keep_earlier_views 6_final 7_eco $::env(FLOW_BUILD)/final_routed
 }
