@@ -124,11 +124,13 @@ if {$functional} {
 
 } else {
   # Tester budget: scan-out on ro_data[7:0] and the other readout pins are strobed 10 ns
-  # before the next clk edge in shift. In capture the tester compares them at the next clk edge,
-  # because the pin follows the whole clk tree and the 16 mA pad into 5 pF.
-  set strobe [expr {$mode eq "scan_shift" ? 10.0 : 0.0}]
+  # before the next clk edge in shift. In capture the tester compares them 1.5 ns after the next
+  # clk edge at the pin, because the pin follows the whole clk tree and the 16 mA pad into 5 pF;
+  # a value launched on that edge reaches the pin about 3 ns after it at the fast corner.
+  set strobe [expr {$mode eq "scan_shift" ? 10.0 : -1.5}]
+  set hold_strobe [expr {$mode eq "scan_shift" ? 0.0 : -1.5}]
   set_output_delay -clock clk -max $strobe [get_ports {ro_data[*] ro_valid ro_last ro_clk}]
-  set_output_delay -clock clk -min 0.0 [get_ports {ro_data[*] ro_valid ro_last ro_clk}]
+  set_output_delay -clock clk -min $hold_strobe [get_ports {ro_data[*] ro_valid ro_last ro_clk}]
 }
 
 # JTAG

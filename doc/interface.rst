@@ -331,7 +331,7 @@ Scan test
 
 With ``test_mode`` = 1 the ADC-domain logic runs from ``clk``, the reset synchronizers pass ``rst_n`` straight through, and clock gates are held open while the scan enable is set. Load IR SCAN and shift in 1 to set the scan enable, then shift the eight chains at up to 20 MHz on ``clk``, with scan-in on ``adc_data[7:0]`` and scan-out on ``ro_data[7:0]``. Shift 0 into SCAN for the capture cycles, which may run at 103 MHz.
 
-The scan enable passes from the TCK domain to ``clk`` without a synchronizer, so ``clk`` must be stopped while the TAP updates SCAN. Hold ``rst_n`` steady through the capture pulses and ``trst_n`` high for the whole pattern set, because in test mode both reach their registers directly. The tester strobes scan-out 10 ns before the next ``clk`` edge at the pin in shift. In capture it changes the inputs 3.0 to 4.5 ns after a ``clk`` edge and compares the outputs at the next ``clk`` edge, because an output follows the whole clock tree and the 16 mA pad into the board's 5 pF.
+The scan enable passes from the TCK domain to ``clk`` without a synchronizer, so ``clk`` must be stopped while the TAP updates SCAN. Hold ``rst_n`` steady through the capture pulses and ``trst_n`` high for the whole pattern set, because in test mode both reach their registers directly. The tester strobes scan-out 10 ns before the next ``clk`` edge at the pin in shift. In capture it changes the inputs 3.0 to 4.5 ns after a ``clk`` edge and compares the outputs 1.5 ns after the next ``clk`` edge at the pin, because an output follows the whole clock tree and the 16 mA pad into the board's 5 pF; the value that the next edge launches does not reach a pin sooner than that.
 
 Where requests meet
 -------------------

@@ -294,7 +294,7 @@ The power workload is the bench's sustained run at the highest arrival rate that
 Test
 ----
 
-Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. A synchronizer's first stage is followed on its chain by its own second stage, so its output reaches no other flop, and no chain ends on a first stage. Each chain ends on a ``clk`` flop next to its scan-out buffer, because in capture that flop is timed to the readout pad as a port register. In the scan modes the ADC-domain tree runs from ``clk`` through the clock multiplexer, and buffers in front of the multiplexer's ``clk`` input bring its registers to the mean arrival of the ``clk`` registers, so that the port registers of both trees stay within the skew limit. Because the tester changes the inputs 3.0 ns after the ``clk`` edge while the registers' clock arrives about 4.3 ns after it at the slow corner, each sample pad is followed by two delay cells, which also cover the chain heads' scan-data pins. With them the functional sample window keeps 1.7 ns of setup slack at sign-off, and the 9 ns bound on the scan-in pins in the functional modes 0.07 ns. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period. In capture the inputs change 3.0 to 4.5 ns after the ``clk`` edge and the outputs are compared at the next ``clk`` edge.
+Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. A synchronizer's first stage is followed on its chain by its own second stage, so its output reaches no other flop, and no chain ends on a first stage. Each chain ends on a ``clk`` flop next to its scan-out buffer, because in capture that flop is timed to the readout pad as a port register. In the scan modes the ADC-domain tree runs from ``clk`` through the clock multiplexer, and buffers in front of the multiplexer's ``clk`` input bring its registers to the mean arrival of the ``clk`` registers, so that the port registers of both trees stay within the skew limit. Because the tester changes the inputs 3.0 ns after the ``clk`` edge while the registers' clock arrives about 4.3 ns after it at the slow corner, each sample pad is followed by two delay cells, which also cover the chain heads' scan-data pins. With them the functional sample window keeps 1.7 ns of setup slack at sign-off, and the 9 ns bound on the scan-in pins in the functional modes 0.07 ns. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period. In capture the inputs change 3.0 to 4.5 ns after the ``clk`` edge and the outputs are compared 1.5 ns after the next ``clk`` edge at the pin, which output hold in capture checks at every corner.
 
 The BIST engine runs on ``clk`` and drives all macros' BIST ports at once, with each macro's BIST clock pins on the same ungated net as its functional clock pins. The engine holds the functional and the BIST memory enables low for one cycle on each side of every BIST_EN edge, as the macro's datasheet requires. The start is a level request in the TCK domain, set by Update-DR of BIST_CTRL and cleared by the returned acknowledge or by a TAP reset. In the ``clk`` domain a start is the rising edge of the synchronized request, and both the synchronizer and the edge history reset to 1, so a reset of either side alone cannot produce a start. BIST starts only when the sequencer is idle, and the sequencer refuses a START while BIST runs. Done is set two cycles after the last status change, and only done crosses to TCK through a synchronizer, so the other status bits are a qualified crossing.
 

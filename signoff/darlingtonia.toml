@@ -70,7 +70,7 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["ro_data*", "ro_valid", "ro_last", "ro_clk"]
 modes = ["scan_capture"]
-output_ns = [0.0, 0.0]
+output_ns = [-1.5, -1.5]
 
 # Output pads drive the board
 [[timing.macro_pin]]
