@@ -234,7 +234,7 @@ for {set step 0} {$step < 8} {incr step} {
   if {$lead < 0.03} {
     break
   }
-  delay_loads [[$toggle findITerm CLK] getNet] [list [$toggle findITerm CLK]] $fine ${stage}_toggle_delay_$step
+  delay_loads [[$toggle findITerm CLK] getNet] [list [$toggle findITerm CLK]] $fine readout_toggle_delay_$step
 }
 
 # Repair what is left by sizing and pin swaps, then hold
