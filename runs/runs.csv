@@ -43,3 +43,7 @@ routing_clock_balance,2026-12-25,b876928,eco,-0.482,-1.65,0.049,0,0,,58.0,trial 
 routing_clock_balance,2026-12-25,ed36c9e,eco,-0.424,-1.20,0.046,0,0,707721,57.5,scan-mode alignment of the ADC-domain tree; two delay cells behind each sample pad; macro-pin drivers upsized; the final layout
 clock_trial_no_obstruction,2026-12-25,d4e8a86,cts,-0.325,-3.80,-0.891,,,,57.0,corridor repeaters with -no_obstruction_aware; leaves 3.78 to 6.11 ns at the estimates; not adopted
 clock_trial_pad_repeaters,2026-12-25,d4e8a86,global_route,,,,81,,,57.0,repeaters also on the nets between the clock pads and their ports; 81 overflow in the pad ring; nets with a port left alone since
+useful_skew_trial,2026-12-26,e1b6a2c,useful_skew,-0.912,,-0.309,,,,,first version: the tree builder's dummy inverter on every leaf net made no leaf qualify; stopped before routing
+useful_skew_trial,2026-12-26,e1b6a2c,useful_skew,-0.396,,-0.325,,,,,second version: hold at every input limited the leaves; stopped before routing
+routing_useful_skew,2026-12-26,e1b6a2c,eco,-0.902,-12.47,0.048,0,0,707721,57.5,the repair stage's database timed with each corner's capacitance (1.12 and 0.88); equal to sign-off
+routing_useful_skew,2026-12-26,f4b4b88,useful_skew,0.040,0.00,0.022,0,0,708956,57.5,57 leaf delays; 5 toggle buffers; 3 resized; 35 hold buffers; 65 nets routed again; the final layout

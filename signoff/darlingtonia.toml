@@ -44,7 +44,7 @@ sdc = ["constraints/darlingtonia.sdc"]
 
 # Design-rule decks: the kit's main rules and density. The extra-rule decks are left out, as at a
 # release of over 10,000 cells: on this 9.3 mm2 die two of them (the maximal rules and the
-# latch-up rules) ran for over 65 minutes without a result, while the other four were clean.
+# latch-up rules) had no result after 65 and after 99 minutes, while the other four were clean.
 [decks]
 extra_rules = false
 

@@ -1,0 +1,20 @@
+name,figure,value
+darlingtonia,bench_accepted_msps,400
+darlingtonia,bench_eoa_latency_cycles,30
+darlingtonia,bench_readout_cycles_per_bin,4
+darlingtonia,bench_workload_end_ns,648902
+darlingtonia,bench_workload_start_ns,89045
+darlingtonia,cell_area_um2,708957
+darlingtonia,core_area_um2,5.36318e+06
+darlingtonia,die_area_um2,9.264e+06
+darlingtonia,excepted_endpoints,14754
+darlingtonia,exceptions,20
+darlingtonia,hold_slack_ns,0.022182
+darlingtonia,max_delays_ns,21.8
+darlingtonia,multicycles,1
+darlingtonia,period_ns,9.708
+darlingtonia,power_mw,45.7021
+darlingtonia,setup_slack_ns,0.040465
+darlingtonia,synth_cells,34127
+darlingtonia,timed_endpoints,26154
+darlingtonia,wire_length_um,3.79298e+06
