@@ -177,7 +177,7 @@ proc read_data_registers {macro} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [lmap name [lsort -unique [lmap inst $registers {$inst getName}]] {[ord::get_db_block] findInst $name}]
 }
 
 # Hang the macro clock pins on the register tree
@@ -189,7 +189,7 @@ foreach macro $macros {
   foreach register [read_data_registers $macro] {
     lappend leaves [[$register findITerm CLK] getNet]
   }
-  set leaves [lsort -unique $leaves]
+  set leaves [lmap name [lsort -unique [lmap net $leaves {$net getName}]] {[ord::get_db_block] findNet $name}]
   if {$leaves eq ""} {
     error "cts: no read-data registers found at $name"
   }
