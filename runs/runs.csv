@@ -47,3 +47,9 @@ useful_skew_trial,2026-12-26,e1b6a2c,useful_skew,-0.912,,-0.309,,,,,first versio
 useful_skew_trial,2026-12-26,e1b6a2c,useful_skew,-0.396,,-0.325,,,,,second version: hold at every input limited the leaves; stopped before routing
 routing_useful_skew,2026-12-26,e1b6a2c,eco,-0.902,-12.47,0.048,0,0,707721,57.5,the repair stage's database timed with each corner's capacitance (1.12 and 0.88); equal to sign-off
 routing_useful_skew,2026-12-26,f4b4b88,useful_skew,0.040,0.00,0.022,0,0,708956,57.5,57 leaf delays; 5 toggle buffers; 3 resized; 35 hold buffers; 65 nets routed again; the final layout
+clean_rebuild,2026-12-26,156cb78,global_route,,,,3,,,,make signoff on a fresh clone: GRT-0116 after the repairs; 3 gcells at the west mouth of the N2-S2 gap; 4_1_cts differs from run to run
+clean_rebuild_full_reroute,2026-12-26,156cb78,global_route,,,,3,,,,trial: full route of every net after the repairs; same column congested; not committed
+clean_rebuild_metal3_045,2026-12-26,156cb78,global_route,,,,5,,,,trial: full route with the Metal3 reservation at 0.45; same column congested; not committed
+clean_rebuild_region_adjust,2026-12-26,156cb78,global_route,,,,2934,,,,trial: region adjustments over the gap's mouth; far worse; not committed
+cts_repeatability,2026-12-26,dc2f748,cts,0.139,0.00,0.065,,,,,four runs of 4_1_cts (two at 4 threads; two at 1) byte-identical after sorting the macro leaves by name; before the change two 1-thread runs differed
+clean_rebuild,2026-12-26,dc2f748,global_route,-0.470,-2.52,-0.022,0,,,,make signoff on a fresh clone: passed global route; ended in detailed routing when the machine was shut down

@@ -4,7 +4,7 @@ Darlingtonia-HIST is an ion-counting histogrammer for orthogonal time-of-flight 
 
 ![Routed layout after the useful-skew stage](runs/routing_useful_skew.png)
 
-The design is **not signed off**: sign-off ends OPEN, with one item open as a fault of the command (below), and the kit's extra-rule DRC decks are left out as at a release. The figures below come from the runs named in each row. The layout is that of `runs/routing_useful_skew.rst`: the stages up to the repair stage ran with the flow of commit ed36c9e (`runs/routing_clock_balance.rst`), and the useful-skew stage and the GDS with the flow of commit f4b4b88; later commits change only documents and records. RTL freeze is at commit e93dd41: the last RTL change added the assertion that the scan enable is low whenever `test_mode` is, which one timing exception relies on. Later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**: sign-off ends OPEN, with one item open as a fault of the command (below), and the kit's extra-rule DRC decks are left out as at a release. The figures below come from the runs named in each row. The layout is that of `runs/routing_useful_skew.rst`: the stages up to the repair stage ran with the flow of commit ed36c9e (`runs/routing_clock_balance.rst`), and the useful-skew stage and the GDS with the flow of commit f4b4b88. Later commits change documents and records, and the tree stage's ordering of the macros' clock leaves (dc2f748), which this layout was built without. RTL freeze is at commit e93dd41: the last RTL change added the assertion that the scan enable is low whenever `test_mode` is, which one timing exception relies on. Later RTL changes need a reason from a report, a review or a failing test.
 
 The outline follows from 53% utilization of the frozen RTL's synthesized netlist (465,473 um2 of standard cells and 2,377,506 um2 of macros): core 1,700 x 3,160 um, die 2,400 x 3,860 um, or 9,264,000 um2 (`doc/specification.rst`, Floorplan).
 
@@ -37,8 +37,8 @@ Closed: the specification (`doc/specification.rst`), the interface (`doc/interfa
 
 Open:
 
-- The kit's extra-rule DRC decks. Sign-off leaves them out over 10,000 cells, as at a release (`[decks] extra_rules = false`, printed on every run). On the previous layout (`runs/routing_clock_balance.rst`) four of the six were clean, and the maximal-rule and latch-up decks had no result after 65 minutes in one session and after 99 minutes in the next; they were stopped, and have not run on this layout.
-- Sign-off has not run through `make signoff` from a clean checkout; the layout's stages ran stage by stage over two sessions (see the first paragraph).
+- The kit's extra-rule DRC decks. Sign-off leaves them out over 10,000 cells, as at a release (`[decks] extra_rules = false`, printed on every run). On this layout, in a run of their own from an uncommitted copy of the configuration, four of the six (1, 2, 3 and 5) found nothing; the maximal-rule and latch-up decks had no result after about 130 minutes, when the run ended with its machine, as before after 65 and 99 minutes on the previous layout.
+- `make signoff` from a clean checkout does not reproduce this layout. Run on a clone of commit 156cb78, it stopped at global route (`5_1_global_route`, GRT-0116): after the repairs, three to five gcells in one column at x = 554 to 562 um, y = 2,174 to 2,268 um, each carried one horizontal track over its capacity of 20 to 22; the column is the west mouth of the gap between the strips N2 and S2. The clock-tree stage gives a different database from identical inputs (three runs of `4_1_cts` wrote 26,150,405, 26,145,604 and 26,154,541 bytes, while every stage before it wrote identical sizes), so the stages after it differ from run to run, and the layout above passed global route in its own run. A full reroute after the repairs, and one with the Metal3 reservation at 0.45, left the same column congested in two trials on that clone, and a third with region adjustments over the gap was far worse; none is committed. The variation came from the tree stage sorting the macros' leaf nets by their Tcl handles, which are memory addresses; commit dc2f748 sorts them by name, and four runs of the stage then wrote identical databases. A clean rebuild with that commit passed global route (after its repairs: setup -0.470 ns, TNS -2.52 ns, hold -0.022 ns at the global-route estimate) and was in detailed routing when its machine was shut down, which ended the run; a further clean rebuild from that commit is recorded in `runs/routing_useful_skew.rst`, Clean rebuild.
 
 One sign-off item is open as a fault of the command rather than the design. Its routing check counts the 58 signal pads' own bond pads, which the kit's pad cells put on TopMetal2, as signals above Metal5. It was tried again with signoff 1.6d on this layout and still counts them. The project's floorplan check (`scripts/check_floorplan.py`, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
 
