@@ -32,7 +32,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).sum
 endef
 
 .PHONY: FORCE flow-tcl synth floorplan padring macros scan pdn global_place place ci-flow \
-        cts test_hold clock_balance global_route route fill final eco skew gds timing-report \
+        cts test_hold clock_balance global_route route fill final eco skew test_hold_routed gds timing-report \
         check-floorplan check-placed check-scan scan_stitch signoff-early clean-flow
 
 # Synthesis
@@ -98,8 +98,10 @@ $(eval $(call stage,5_3_fill,$(FLOW_BUILD)/5_2_detail_route.odb flow/5_3_fill.tc
 $(eval $(call stage,6_final,$(FLOW_BUILD)/5_3_fill.odb flow/6_final.tcl $(TIMING_COMMON),6_final,FILL_CELLS))
 $(eval $(call stage,7_eco,$(FLOW_BUILD)/6_final.odb flow/7_eco.tcl flow/eco.tcl $(TIMING_COMMON),7_eco,\
   HOLD_SLACK_MARGIN FILL_CELLS))
-$(eval $(call stage,7_1_useful_skew,$(FLOW_BUILD)/7_eco.odb flow/7_1_useful_skew.tcl flow/eco.tcl \
+$(eval $(call stage,7_1_useful_skew,$(FLOW_BUILD)/7_eco.odb flow/7_1_useful_skew.tcl flow/eco.tcl flow/corner_parasitics.tcl \
   $(TIMING_COMMON),7_1_useful_skew,FILL_CELLS))
+$(eval $(call stage,7_2_test_hold,$(FLOW_BUILD)/7_1_useful_skew.odb flow/7_2_test_hold.tcl flow/eco.tcl flow/corner_parasitics.tcl \
+  $(TIMING_COMMON),7_2_test_hold,FILL_CELLS))
 cts:          $(FLOW_BUILD)/4_1_cts.odb
 test_hold:    $(FLOW_BUILD)/4_2_test_hold.odb
 clock_balance: $(FLOW_BUILD)/5_0_clock_balance.odb
@@ -109,6 +111,7 @@ fill:         $(FLOW_BUILD)/5_3_fill.odb
 final:        $(FLOW_BUILD)/6_final.odb
 eco:          $(FLOW_BUILD)/7_eco.odb
 skew:         $(FLOW_BUILD)/7_1_useful_skew.odb
+test_hold_routed: $(FLOW_BUILD)/7_2_test_hold.odb
 
 # GDS
 # The final DEF is streamed with the kit's cell, pad, bond-pad and SRAM layouts, and the kit's
@@ -122,7 +125,7 @@ KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -
 STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 # The SRAM's LEF names bit-cell kit cells that its GDS leaves empty
 SRAM_EMPTY_CELLS = RM_IHPSG13_2P_BITKIT_16x2_.*
-$(FINAL_GDS): $(FLOW_BUILD)/7_1_useful_skew.odb scripts/gds_pins.py scripts/metal_fill.py scripts/activ_fill.py
+$(FINAL_GDS): $(FLOW_BUILD)/7_2_test_hold.odb scripts/gds_pins.py scripts/metal_fill.py scripts/activ_fill.py
 	@echo "[flow] GDS"
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
@@ -161,7 +164,7 @@ handoff: $(FINAL_GDS)
 	@ls $(HANDOFF_DIR)
 
 # Timing of every mode at both corners, one session each (make timing-report STAGE=4_1_cts)
-STAGE ?= 7_1_useful_skew
+STAGE ?= 7_2_test_hold
 PARASITICS ?= placement
 timing-report:
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -208,10 +211,12 @@ include scripts/checks.mk
 # Full sign-off: rebuild to GDS, run the sign-off command on the layout, then the own checks.
 # Both parts always run, and the target fails if either failed.
 SIGNOFF_OUT = build/signoff/darlingtonia
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/darlingtonia.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/darlingtonia.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_IR_DIR=$(SIGNOFF_OUT)/ir CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	  || status=1; \
 	exit $$status

@@ -13,6 +13,7 @@
 source flow/common.tcl
 source flow/scenes.tcl
 source flow/eco.tcl
+source flow/corner_parasitics.tcl
 set stage 7_1_useful_skew
 set reports $::env(FLOW_BUILD)/reports
 
@@ -24,34 +25,6 @@ open_design 7_eco
 set ::clock_tree_built 1
 define_scenes
 set block [ord::get_db_block]
-
-# Read an extraction with each corner's capacitance
-# The SPEF's capacitance unit carries the factor, so the file is otherwise read as written.
-proc read_corner_parasitics {spef} {
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    set input [open $spef]
-    set text [read $input]
-    close $input
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text]} {
-      error "read_corner_parasitics: no *C_UNIT 1 PF line in $spef"
-    }
-    set scaled [file rootname $spef].$corner.spef
-    set output [open $scaled w]
-    puts -nonewline $output $text
-    close $output
-    read_spef -corner ${::SIGNOFF_MODE}_$corner $scaled
-  }
-}
-
-# The extraction that belongs to the repair stage's database
-# If the repair stage kept the routed database, its views are those of the final stage.
-proc repair_stage_extraction {} {
-  set build $::env(FLOW_BUILD)
-  if {![catch {exec cmp -s $build/7_eco.odb $build/6_final.odb}]} {
-    return $build/reports/6_final.spef
-  }
-  return $build/reports/7_eco.spef
-}
 
 # A dummy load that the tree builder added for balance: a cell whose outputs are unconnected
 proc dummy_load {inst} {
@@ -209,27 +182,56 @@ for {set round 0} {$round < 16} {incr round} {
 }
 puts "\[flow\] $stage: $inserted leaf delays in all"
 
-# Delay the ro_clk toggle register
-# The readout bus is timed against ro_clk, which the toggle register launches through its own
-# 16 mA pad. With the readout registers and the toggle register aligned on the flow's
-# estimates, the bus missed setup at sign-off by 0.069 ns on 3 pins. Buffers in front of the
-# toggle register bring its clock 0.25 ns after the latest readout register at the slow corner;
-# the bus's output hold against ro_clk has about 8 ns to spare and the port skew limit of
-# 0.5 ns is taken 0.05 ns at sign-off.
-set toggle [$block findInst {u_core/u_readout_serializer.ro_clk$_DFF_PN0_}]
+# Strengthen the readout bus's drivers
+# On the clean rebuild of commit dc2f748 the register of ro_data[1] drove 181 fF of wire with
+# the single-strength scan flop (1.1 ns of slew) and the bus missed setup against ro_clk by
+# 0.029 ns at sign-off. Each readout register gets the double-strength flop, and each
+# single-strength cell that drives a readout pad its double-strength twin.
 set readout {}
 foreach inst [$block getInsts] {
   if {[string match {u_core/u_readout_serializer.ro_[dlv]*} [$inst getName]] && [[$inst getMaster] isSequential]} {
     lappend readout $inst
   }
 }
+set toggle [$block findInst {u_core/u_readout_serializer.ro_clk$_DFF_PN0_}]
 if {$toggle eq "NULL" || [llength $readout] < 18} {
   error "$stage: cannot find the ro_clk toggle register and the readout registers"
 }
+set strengthened 0
+foreach inst $readout {
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+    incr strengthened
+  }
+}
+foreach pad [$block getInsts] {
+  if {![regexp {^u_pad_ro_(data_\d+|valid|last)$} [$pad getName]]} {
+    continue
+  }
+  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [regexp {^(sg13g2_\w+)_1$} [$master getName] -> base]
+        && [[ord::get_db] findMaster ${base}_2] ne "NULL"} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster ${base}_2]
+      incr strengthened
+    }
+  }
+}
+puts "\[flow\] $stage: $strengthened readout registers and pad drivers strengthened"
+
+# Delay the ro_clk toggle register
+# The readout bus is timed against ro_clk, which the toggle register launches through its own
+# 16 mA pad. With the readout registers and the toggle register aligned on the flow's
+# estimates, the bus missed setup at sign-off by 0.069 ns on 3 pins. Buffers in front of the
+# toggle register bring its clock 0.15 ns after the latest readout register at the slow corner.
+# The bus's output hold against ro_clk has about 8 ns to spare. At 0.25 ns, the toggle
+# register's capture-mode clock arrival stood 0.573 ns above the mean of the clk port registers
+# at sign-off on the clean rebuild of commit dc2f748, over the port skew limit of 0.5 ns; each
+# buffer moves it by about 0.1 ns.
 for {set step 0} {$step < 8} {incr step} {
   set latest [tcl::mathfunc::max {*}[lmap inst $readout {clock_arrival $inst}]]
-  set lead [expr {$latest + 0.25 - [clock_arrival $toggle]}]
-  puts [format "\[flow\] %s: ro_clk toggle register %.3f ns short of 0.25 ns after the latest readout register" \
+  set lead [expr {$latest + 0.15 - [clock_arrival $toggle]}]
+  puts [format "\[flow\] %s: ro_clk toggle register %.3f ns short of 0.15 ns after the latest readout register" \
     $stage $lead]
   if {$lead < 0.03} {
     break

@@ -1,0 +1,76 @@
+# Hold repair in the test modes on the routed layout
+#
+# The repair and useful-skew stages time the functional mode only. In the scan modes the
+# ADC-domain tree runs from clk through the clock multiplexer, so the domain crossings become
+# synchronous paths. On the clean rebuild of commit dc2f748 five of them, from the sample FIFO's
+# Gray read pointer and the acknowledge line straight into the first synchronizer stages, missed
+# hold at sign-off by up to 0.086 ns at the fast corner in shift and capture. This stage times
+# the capture mode with the scan enable free, which also holds the shift paths into the scan
+# inputs, and repairs hold there. Each corner reads the extraction with its own capacitance, as
+# in the useful-skew stage. In capture the clk period is that of the functional mode, so the
+# repair's setup guard covers the clk paths of the functional mode too.
+
+source flow/common.tcl
+source flow/scenes.tcl
+source flow/eco.tcl
+source flow/corner_parasitics.tcl
+set stage 7_2_test_hold
+set reports $::env(FLOW_BUILD)/reports
+
+# Keep the useful-skew stage's views, to return to if this stage makes things worse
+file delete -force $::env(FLOW_BUILD)/final_skew
+file copy $::env(FLOW_BUILD)/final $::env(FLOW_BUILD)/final_skew
+
+open_design 7_1_useful_skew
+set ::clock_tree_built 1
+define_scenes scan_capture
+set block [ord::get_db_block]
+
+# The extraction that belongs to the useful-skew stage's database
+# If that stage kept the repair stage's database, its extraction is the repair stage's.
+proc skew_stage_extraction {} {
+  set build $::env(FLOW_BUILD)
+  if {![catch {exec cmp -s $build/7_1_useful_skew.odb $build/7_eco.odb}]} {
+    return [repair_stage_extraction]
+  }
+  return $build/reports/7_1_useful_skew.spef
+}
+
+read_corner_parasitics [skew_stage_extraction]
+lassign [remaining ${stage}_before] setup_before hold_before
+
+# Keep the database as it is when hold is met with the margin
+if {$hold_before >= 0.05} {
+  puts "\[flow\] $stage: nothing to change"
+  keep_earlier_views 7_1_useful_skew $stage $::env(FLOW_BUILD)/final_skew
+  exit
+}
+
+remove_fillers
+set cells_before [cell_state]
+set nets_before [net_state]
+global_route -start_incremental
+
+protect_cells 1
+set_placement_padding -global -left 1 -right 1
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Legalize the new cells, route the touched nets and fill the rows again
+route_changes $stage $cells_before $nets_before
+
+# Save the routed database before extraction, which drops the router's patches
+save_stage $stage
+write_final_views
+report_design_area
+
+# Time the result with each corner's capacitance
+extract_routed $reports/$stage.spef
+read_corner_parasitics $reports/$stage.spef
+lassign [remaining ${stage}_after] setup hold
+
+# Keep the useful-skew stage's database if the change made it worse
+if {$hold < $hold_before || $setup < min($setup_before, 0.0)} {
+  puts [format "\[flow\] %s: setup %.3f ns and hold %.3f ns against %.3f and %.3f before, keeping the useful-skew stage's database" \
+    $stage $setup $hold $setup_before $hold_before]
+  keep_earlier_views 7_1_useful_skew $stage $::env(FLOW_BUILD)/final_skew
+}
