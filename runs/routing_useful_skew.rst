@@ -84,7 +84,7 @@ Clean rebuild
         comment: capacity:20 usage:21 overflow:1
         bbox = (554.4000, 2181.6000) - (561.6000, 2188.8000) on Layer -
 
-Three gcells in one column at x = 554 to 562 um (y = 2,181 to 2,232 um) carried one track too many; the nets there are the readout multiplexer's and corrector's repair buffers, a core reset branch and two ``clk`` tree nets. Three trials on that clone, none committed: a full route of every net after the repairs ended with the same column congested (3 gcells); a full route with the Metal3 reservation at 0.45 in place of 0.5 ended with 5 gcells in the same column; and region adjustments of 0.2 on Metal3 and 0.05 on Metal5 over the gap's mouth (x = 540 to 640 um, y = 2,170 to 2,272 um) ended with 2,934 congested gcells, many of capacity 0 around the gap, so those regions were not read as meant. The column lies at the west mouth of the 100 um gap between the strips N2 and S2 (y = 2,170 to 2,272 um), 14 to 21 um east of the macros' west edge, where every horizontal route into the gap passes. The tree stage's variation had a cause in the project's own script: it sorted the macros' read-data registers and their leaf nets with ``lsort -unique`` on their Tcl handles, whose text is a memory address, so the parent net of each macro's clock buffer followed the memory layout of the run. Three runs of the old stage from one detailed placement, in parallel, wrote 26,151,604 bytes twice (four threads), and 26,145,675 and 26,099,390 bytes (one thread). With the lists sorted by name (commit dc2f748), two runs at four threads and two at one thread wrote byte-identical databases (26,121,265 bytes; setup +0.139 ns, hold +0.065 ns at the stage). A clean rebuild with that commit passed global route (after its repairs: setup -0.470 ns, TNS -2.52 ns, hold -0.022 ns at the global-route estimate, no overflow) and was in detailed routing when its machine was shut down, which ended the run.
+Three gcells in one column at x = 554 to 562 um (y = 2,181 to 2,232 um) carried one track too many; the nets there are the readout multiplexer's and corrector's repair buffers, a core reset branch and two ``clk`` tree nets. Three trials on that clone, none committed: a full route of every net after the repairs ended with the same column congested (3 gcells); a full route with the Metal3 reservation at 0.45 in place of 0.5 ended with 5 gcells in the same column; and region adjustments of 0.2 on Metal3 and 0.05 on Metal5 over the gap's mouth (x = 540 to 640 um, y = 2,170 to 2,272 um) ended with 2,934 congested gcells, many of capacity 0 around the gap, so those regions were not read as meant. The column lies at the west mouth of the 100 um gap between the strips N2 and S2 (y = 2,170 to 2,272 um), 14 to 21 um east of the macros' west edge, where every horizontal route into the gap passes. The tree stage's variation had a cause in the project's own script: it sorted the macros' read-data registers and their leaf nets with ``lsort -unique`` on their Tcl handles, whose text is a memory address, so the parent net of each macro's clock buffer followed the memory layout of the run. Three runs of the old stage from one detailed placement, in parallel, wrote 26,151,604 bytes twice (four threads), and 26,145,675 and 26,099,390 bytes (one thread). With the lists sorted by name (commit dc2f748), two runs at four threads and two at one thread wrote byte-identical databases (26,121,265 bytes; setup +0.139 ns, hold +0.065 ns at the stage). A clean rebuild with that commit passed global route (after its repairs: setup -0.470 ns, TNS -2.52 ns, hold -0.022 ns at the global-route estimate, no overflow) and was in detailed routing when its machine was shut down, which ended the run. The next clean rebuild of that commit, on a new machine, is recorded in ``clean_rebuild.rst``.
 
 Table
 -----

@@ -53,3 +53,6 @@ clean_rebuild_metal3_045,2026-12-26,156cb78,global_route,,,,5,,,,trial: full rou
 clean_rebuild_region_adjust,2026-12-26,156cb78,global_route,,,,2934,,,,trial: region adjustments over the gap's mouth; far worse; not committed
 cts_repeatability,2026-12-26,dc2f748,cts,0.139,0.00,0.065,,,,,four runs of 4_1_cts (two at 4 threads; two at 1) byte-identical after sorting the macro leaves by name; before the change two 1-thread runs differed
 clean_rebuild,2026-12-26,dc2f748,global_route,-0.470,-2.52,-0.022,0,,,,make signoff on a fresh clone: passed global route; ended in detailed routing when the machine was shut down
+clean_rebuild,2026-12-26,dc2f748,useful_skew,0.041,0.00,0.043,0,0,705760,57.5,make signoff from an empty build folder on a new machine; flow figures (func); sign-off FAIL: scan-mode hold -0.086; ro_data[1] output setup -0.029; capture port skew 0.573
+test_hold_scratch,2026-12-26,d981f01,test_hold,-0.265,-0.71,0.056,0,0,,,scratch copy: 7_1 with stronger readout drivers and 0.15 ns toggle lead; 7_2 capture-mode hold repair (15 buffers); setup figure opened by the free scan enable
+clean_rebuild,2026-12-26,d981f01,test_hold,0.040,0.00,0.056,0,0,706032,57.5,make signoff SIGNOFF_ARGS=--record on the same build folder; sign-off OPEN with only the top_layer tool row; own checks pass
