@@ -151,18 +151,50 @@ $(FINAL_GDS): $(FLOW_BUILD)/7_2_test_hold.odb scripts/gds_pins.py scripts/metal_
 	$(PYTHON_EXE) scripts/gds_pins.py $(FINAL_DIR)/activ_filled.gds $@
 gds: $(FINAL_GDS)
 
-# Hand-off views: GDS, netlist, SPEF and Liberty of both corners, LEF abstract and the SDC
+# Hand-off views
+# make signoff runs first: the views come from its database, and the BIST and scan reports
+# from its own checks.
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).v $(foreach mode,$(MODES),$(DESIGN_NAME).$(mode).sdc) \
+  $(foreach corner,slow fast,$(DESIGN_NAME).$(corner).spef $(DESIGN_NAME).$(corner).lib) $(DESIGN_NAME).lef \
+  pinout.csv bist_report.txt scan_shift_report.txt
 .PHONY: handoff
 handoff: $(FINAL_GDS)
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
-	for corner in slow fast; do \
-	  CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 \
+	@echo "[handoff] layout, netlist and simulation reports"
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/
+	cp build/checks/bist/report.txt $(HANDOFF_DIR)/bist_report.txt
+	cp build/checks/scan_shift/report.txt $(HANDOFF_DIR)/scan_shift_report.txt
+
+	@# Write each corner and each mode in a session of its own, so that no view mixes them
+	@for corner in slow fast; do \
+	  echo "[handoff] $$corner corner"; \
+	  CORNER=$$corner SIGNOFF_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics $(OPENROAD) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/
-	cp constraints/darlingtonia.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	@for mode in $(MODES); do \
+	  echo "[handoff] $$mode constraints"; \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(FLOW_BUILD)/logs/handoff_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/handoff_$$mode.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory pinout
+
+	@# Fail on a missing or empty view
+	@missing=""; \
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || missing="$$missing $$view"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "[handoff] FAIL: missing or empty:$$missing"; exit 1; fi
+	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
+	@echo "[handoff] PASS: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+# Pinout for the board from the final database, held to doc/pinout.rst
+.PHONY: pinout
+pinout:
+	@mkdir -p $(FLOW_BUILD)/handoff
+	openroad -exit -no_init -python scripts/pinout.py $(FINAL_DIR)/$(DESIGN_NAME).odb \
+	  --csv $(FLOW_BUILD)/handoff/pinout.csv --check doc/pinout.rst
 
 # Timing of every mode at both corners, one session each (make timing-report STAGE=4_1_cts)
 STAGE ?= 7_2_test_hold
@@ -249,7 +281,7 @@ SIGNOFF_CI_OUT = build/signoff/ci
 test: test-model test-signoff ci-flow
 
 test-model:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/docs
 	$(PYTHON) model/gen_ln_table.py --check
 	$(PYTHON) tests/gen_cases.py --check
 

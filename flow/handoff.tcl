@@ -13,10 +13,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_layer_settings
 
-# Annotate the extracted wires of this corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $views/$::env(DESIGN_NAME).$corner.spef
+# Annotate sign-off's extracted wires of this corner
+set spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set spef $::env(SIGNOFF_SPEF_DIR)/[dict get $spef_names $corner].spef
+if {![file exists $spef]} {
+  error "handoff: no sign-off parasitics at $spef, run make signoff first"
+}
+file copy -force $spef $views/$::env(DESIGN_NAME).$corner.spef
 read_spef $views/$::env(DESIGN_NAME).$corner.spef
 
 # Write the timing model of this corner, and the abstract once

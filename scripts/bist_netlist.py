@@ -128,7 +128,9 @@ def run(binary, work, name, plusargs):
 def main():
     parser = argparse.ArgumentParser(description="memory BIST through the TAP on a netlist")
     parser.add_argument("netlist", nargs="?", default="build/flow/synth/darlingtonia.v")
-    parser.add_argument("--bank", type=int, default=3, help="bank whose macro gets the stuck cell")
+    parser.add_argument("--bank", default="3",
+                        help="bank whose macro gets the stuck cell, or 'all' for one run per bank")
+    parser.add_argument("--jobs", type=int, default=2, help="simulations run side by side")
     parser.add_argument("--row", type=int, default=517)
     parser.add_argument("--bit", type=int, default=13)
     parser.add_argument("--value", type=int, choices=(0, 1), default=1)
@@ -160,7 +162,11 @@ def main():
     if None in macros or sorted(macros) != list(range(len(macros))) or not macros:
         netlist_sim.log(TAG, f"FAIL: cannot number the macros: {sorted(macros, key=str)}")
         return 1
-    if arguments.bank not in macros:
+    if arguments.bank == "all":
+        faulty_banks = sorted(macros)
+    elif arguments.bank.isdigit() and int(arguments.bank) in macros:
+        faulty_banks = [int(arguments.bank)]
+    else:
         netlist_sim.log(TAG, f"FAIL: no bank {arguments.bank} among {len(macros)}")
         return 1
     for bank, path in sorted(macros.items()):
@@ -186,26 +192,30 @@ def main():
         stream.write(text.lstrip())
 
     binary = os.path.join(arguments.work, "bist.vvp")
-    faulty = [f"+stuck_bank={arguments.bank}", f"+stuck_row={arguments.row}",
-              f"+stuck_bit={arguments.bit}", f"+stuck_value={arguments.value}"]
     try:
         netlist_sim.icarus(TAG, [testbench, cells, arguments.model, netlist], binary,
                            os.path.join(arguments.work, "compile.log"))
-        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            good = pool.submit(run, binary, arguments.work, "good", [])
-            bad = pool.submit(run, binary, arguments.work, f"bank{arguments.bank}", faulty)
-            results = {"good macros pass": good.result(),
-                       f"stuck cell named as bank {arguments.bank} alone": bad.result()}
+
+        # Run the good macros and each faulty bank side by side
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            runs = {"good macros pass": pool.submit(run, binary, arguments.work, "good", [])}
+            for bank in faulty_banks:
+                faulty = [f"+stuck_bank={bank}", f"+stuck_row={arguments.row}",
+                          f"+stuck_bit={arguments.bit}", f"+stuck_value={arguments.value}"]
+                runs[f"stuck cell named as bank {bank} alone"] = pool.submit(
+                    run, binary, arguments.work, f"bank{bank}", faulty)
+            results = {what: future.result() for what, future in runs.items()}
     except RuntimeError as error:
         netlist_sim.log(TAG, f"FAIL: {error}")
         return 1
-
     for what, passed in results.items():
         print(f"{TAG}: {'ok  ' if passed else 'FAIL'} {what}")
+    named = ", ".join(str(bank) for bank in faulty_banks)
     if all(results.values()):
-        print(f"{TAG}: PASS BIST passes with good macros and names bank {arguments.bank} when it is faulty")
+        print(f"{TAG}: PASS BIST passes with good macros and names each faulty bank alone ({named})")
         return 0
-    print(f"{TAG}: FAIL")
+    failed = sum(not passed for passed in results.values())
+    print(f"{TAG}: FAIL {failed} of {len(results)} runs")
     return 1
 
 

@@ -6,7 +6,8 @@ CHECK_DATABASE  ?= $(FINAL_DIR)/darlingtonia.odb
 CHECK_GDS       ?= $(FINAL_DIR)/darlingtonia.gds
 CHECK_IR_DIR    ?= build/signoff/darlingtonia/ir
 CHECK_SPEF_DIR  ?= build/signoff/darlingtonia/parasitics
-BIST_FAULTY_BANK ?= 3
+BIST_FAULTY_BANK ?= all
+BIST_JOBS       ?= 10
 PYTHON          ?= python3
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 OPENROAD_PYTHON  = openroad -exit -no_init -python
@@ -18,8 +19,10 @@ OWN_CHECKS = check-scan-shift check-scan-final check-final-floorplan check-fours
 
 .PHONY: own-checks $(OWN_CHECKS)
 
+# Keep each simulation's summary for the hand-off
 check-scan-shift:
-	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
+	@mkdir -p build/checks/scan_shift
+	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) | tee build/checks/scan_shift/report.txt
 
 check-scan-final:
 	$(OPENROAD_PYTHON) scripts/scan_checks.py $(CHECK_DATABASE)
@@ -33,7 +36,9 @@ check-fourstate:
 	$(PYTHON) scripts/fourstate_sim.py $(CHECK_NETLIST)
 
 check-bist-netlist:
-	$(PYTHON) scripts/bist_netlist.py $(CHECK_NETLIST) --bank $(BIST_FAULTY_BANK)
+	@mkdir -p build/checks/bist
+	$(PYTHON) scripts/bist_netlist.py $(CHECK_NETLIST) --bank $(BIST_FAULTY_BANK) --jobs $(BIST_JOBS) \
+	  | tee build/checks/bist/report.txt
 
 check-hold-buffers:
 	$(OPENROAD_PYTHON) scripts/hold_buffers.py $(CHECK_DATABASE)
