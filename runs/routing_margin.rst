@@ -113,12 +113,56 @@ stage, so none could be carried through a clean rebuild to sign-off in this sess
 record is that of 43a5ac6 (``runs/clean_rebuild_43a5ac6.rst``), whose layout up to global route
 is byte for byte that of d981f01, so the usage and the failed margin run above apply to it.
 
+Overflow after the timing repairs
+---------------------------------
+
+Because the incremental route writes no congestion report, a scratch script read each
+post-repair global-route database (``5_1_global_route.odb``), added the same 1,987 obstructions
+(``flow/route_margin.tcl``) and routed every net again from the start, with 30 extra iterations
+and a congestion report. It ran on the clean rebuild of 43a5ac6 and on the rebuild of 7b64dac,
+whose grid has no stacks in the gap's mouths::
+
+    43a5ac6   Total          3288611        567639           17.26%             3 /  1 / 93
+    7b64dac   Total          3289921        567198           17.24%             2 /  0 / 11
+
+============================================ =========== ===========
+Overflowing gcells                           43a5ac6     7b64dac
+============================================ =========== ===========
+west mouth of the N2 to S2 gap               19          10
+in the gap east of the mouth (x 640 to 830)  7           1
+beyond the core's east edge                  48          0
+below the gap's west mouth (capacity 0)      8           0
+all (the report's total counts overflow)     82          11
+============================================ =========== ===========
+
+Without the stacks, the overflow after the repairs is left almost only at the gap's west mouth,
+at x = 540 to 605 um and y = 2,167 to 2,232 um, where each gcell holds 20 horizontal tracks and
+needs 21. The nets that cross those 10 gcells belong to the readout multiplexer (52 crossings)
+and to the repair buffers that the top level holds (52), the corrector (35), the reciprocal's
+outputs to the corrector (13), the clock trees (6), the register file (6) and the bank read
+counts (5). The timing repairs ahead of this route add buffers to exactly these nets, because
+the corrector's and the readout multiplexer's paths are the critical ones. The west mouth is
+therefore where the units that the placer spreads over the core meet the west column, and a
+grid change alone cannot give it the one track that it lacks with the cut. The fix at the cause
+is a compact readout multiplexer and corrector east of the banks, so that their nets no longer
+enter the gap from the west.
+
+The rebuild of 7b64dac also shows why that grid was not carried to sign-off: placement and the
+tree are byte for byte those of 43a5ac6, but its first global route read -4.557 ns of setup,
+against -3.514 ns, and the repairs ended at -1.871 ns against -0.470 ns, on the same corrector
+paths (``product_part`` and ``exponent``). The global-route estimate is 3.5 to 4.5 ns worse than
+the estimate after the tree on this design, so a small change in where the corrector's nets
+route moves the setup figure by more than a nanosecond.
+
 Open
 ----
 
 * The grid without stacks in the gap's mouths removes the overflow of the first global route
-  with the capacity cut, which is the failure of 156cb78, but not the overflow of the
-  incremental route after the repairs. It is the first change to carry to sign-off.
+  with the capacity cut, which is the failure of 156cb78, and all but 11 overflowing gcells
+  after the repairs, 10 of them at the gap's west mouth on the readout multiplexer's and the
+  corrector's nets. It is the first change to carry to sign-off, together with a compact
+  placement of those two units, and only with a setup margin at global route that absorbs the
+  nanosecond that the route alone moves.
 * The channels' east mouths: with the cut, routes out of channels A and B were pushed beyond
   the core's 79 um east column into the pad ring. The corrector's spread over the core, whose
   nets also fill the gaps between the macros, is the cause to work on; regions for it stopped
