@@ -277,13 +277,17 @@ signoff: $(FINAL_GDS)
 
 # Continuous integration: model tests, sign-off of the sources, the flow through global placement
 SIGNOFF_CI_OUT = build/signoff/ci
-.PHONY: test test-model test-signoff
-test: test-model test-signoff ci-flow
+.PHONY: test test-model test-signoff test-internal
+test: test-model test-signoff test-internal ci-flow
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model tests/docs
 	$(PYTHON) model/gen_ln_table.py --check
 	$(PYTHON) tests/gen_cases.py --check
+
+# The bench again, with checks bound into the RTL that no pin shows
+test-internal:
+	$(PYTHON) scripts/bench_internal.py
 
 test-signoff:
 	signoff run signoff/darlingtonia.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)

@@ -75,7 +75,8 @@
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=large"
+      "+test=large",
+      "+test=test_access"
     ],
     "timescale": "1ns/1ps"
   },

@@ -274,7 +274,7 @@ Pads and floorplan
      - 2 core pairs, 1 I/O pair
      - 13
 
-The board fixes the data flow: the ADC is on the west and the FPGA on the east. The die is a rectangle taller than it is wide, with the pad cells 140 um inside the die edge (bond pad and seal ring) and the core 350 um inside it. The outline was set at RTL freeze from 53% utilization, where utilization is the area of the synthesized standard cells and the macros over the core area. The synthesized netlist of the frozen RTL holds 465,473 um2 of standard cells and nine macros of 685.49 x 385.37 um (2,377,506 um2), so 53% needs 5.36 mm2 of core. The strip stack fixes the core's width at 1,700 um (two macros and their 60 um gap take 1,431 um, with 190 um to the west and 79 um to the east), and the height follows as 3,160 um. The core is therefore 1,700 x 3,160 um (52.9%), and the die is 2,400 x 3,860 um, or 9,264,000 um2. A pad cell is 80 um wide, so the west edge needs 28 x 80 = 2,240 um of the 3,860 - 2 x 320 = 3,220 um between the corner cells, and the 17 slots of the north and south pad orders at a 100 um pitch fit in the 1,760 um between theirs. Repair, the clock trees and scan flops raise the placed utilization above the synthesized figure (``runs/runs.csv``).
+The board fixes the data flow: the ADC is on the west and the FPGA on the east. The die is a rectangle taller than it is wide, with the pad cells 140 um inside the die edge (bond pad and seal ring) and the core 350 um inside it. The outline was set at RTL freeze from 53% utilization, where utilization is the area of the synthesized standard cells and the macros over the core area. The synthesized netlist of the frozen RTL holds 465,473 um2 of standard cells and nine macros of 685.49 x 385.37 um (2,377,506 um2), so 53% needs 5.36 mm2 of core. The strip stack fixes the core's width at 1,700 um (two macros and their 60 um gap take 1,431 um, with 190 um to the west and 79 um to the east), and the height follows as 3,160 um. The core is therefore 1,700 x 3,160 um (52.9%), and the die is 2,400 x 3,860 um, or 9,264,000 um2. A pad cell is 80 um wide, so the west edge needs 28 x 80 = 2,240 um of the 3,860 - 2 x 320 = 3,220 um between the corner cells, and the 16 and 17 slots of the north and south pad orders at a 100 um pitch fit in the 1,760 um between theirs. Repair, the clock trees and scan flops raise the placed utilization above the synthesized figure (``runs/runs.csv``).
 
 The macros stand in horizontal strips of two, with their pin edges facing. At nine banks there are five strips. From north to south they are N1 (banks 0 and 1, pins down, R0), channel A, N2 (banks 2 and 3, pins up, MX), a 100 um gap, S2 (banks 4 and 5, pins down), channel B, S1 (banks 6 and 7, pins up), and bank 8 alone, pins up, below a channel of its own. The stack is 5 x 385.37 + 3 x 200 + 100 = 2,627 um high, which leaves bands of 265 um north and south of it for the control units. Each channel is 200 um high and holds the ``bank_update`` logic of its banks along the pin edges. A 200 um channel has about 830 horizontal tracks on Metal1 to Metal5 against about 200 nets. The two macros of a strip stand 60 um apart, and that gap carries clock buffers, the BIST broadcast and vertical power, with a partial blockage that lets logic take a fifth of it.
 
@@ -328,3 +328,70 @@ Budgets
      - 400 MS/s accepted without loss with ``adc_clk`` at 10 ns, one bin every 4 cycles in readout
    * - Static IR drop
      - 1.6% per rail at the workload's power
+
+Verification
+------------
+
+The self-checking testbench ``tb/darlingtonia_tb.sv`` drives the chip through its pins as the board does. It launches sample words and push markers on ``adc_clk``, sends SPI frames as a mode-0 master and shifts JTAG scans as a TAP master. It checks every readout word against its own model of the mapper and the correction, watches the readout, SPI, interrupt and TDO pins in every cycle, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You select a run with ``+test=NAME``, and ``design.json`` lists the ten runs that sign-off uses. Each run takes a few seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - The sustained workload. Eight records fill all 9,216 bins at the highest arrival rate that the front end produces, then the marker is launched at 32 phases of ``adc_clk`` against ``clk``. It prints ``accepted_msps``, ``readout_cycles_per_bin`` and ``eoa_latency_cycles``, and its activity gives the power for the IR-drop check.
+   * - ``registers``
+     - Reset values, field widths, locked and refused writes, events and ``irq``, FIFO overflow, the TAP instructions, and an accumulation in scan capture mode
+   * - ``bins``
+     - Bin widths 1 to 8 behind start delays, merges in a word and across words, bins at n = P, P - 1 and P - 2, and counts that reach every segment of the ln table
+   * - ``replay``
+     - A case from the Python model, compared bin by bin, from random register and memory contents
+   * - ``resets``
+     - ``rst_n`` and ``trst_n`` alone and together in traffic at their minimum lengths, and ``rst_n`` swept over a word crossing the FIFO
+   * - ``bist``
+     - BIST pass, a start refused while accumulating, and both resets around a running BIST and over the start handshake
+   * - ``random`` (seeds 1 and 2)
+     - Sixteen accumulations over a pairwise array of bin width, start delay, baseline, threshold and P, with weighted samples and occasional aborts
+   * - ``large``
+     - P = 150,001 in records of two and three words, which brings updates of one bin inside the forwarding window
+   * - ``test_access``
+     - Capture of the SCAN register, ``test_mode`` with the scan request high, and a BIST start in each cycle around the end of the clear sweep
+
+Sign-off runs the bench on the RTL and on the synthesized and final netlists. Its coverage check requires all runs together to reach 90% of the RTL's lines and of its branches. Its mutation check inverts or sticks one bit of the RTL at a time, and a mutant is caught when a run fails or hangs. Of 30 mutants drawn over all modules the bench must catch 26, and of 20 more drawn in the control logic it must catch 14.
+
+Some behaviour never reaches a pin, such as a clock gate that opens too often or a hold that guards a condition which cannot occur. Two checker modules in ``tb/internal_checks.sv`` cover it. They are bound by module name into ``hist_core`` and ``bank_update`` and watch the clock gates, the BIST hold and the bank requests. Because sign-off's bench must not reach inside the design, the checkers are not part of it. ``make test-internal`` (``scripts/bench_internal.py``) builds the same bench with them and runs every entry of ``design.json``, and it fails when a run fails or the checkers are not bound. It is part of ``make test``. The checkers guard the RTL in those runs but cannot catch a mutant in sign-off's mutation check, which sees only the pins. The step of ``test_access`` that raises ``test_mode`` with the SCAN request runs only with the checkers, because on a netlist it shifts the scan chains and without the checkers nothing observes it.
+
+The mutation check catches 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in the control logic. It leaves the six mutants below. None of them changes a pin, so each one survives, and the table gives the check that now covers it and the reason that no pin can show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant and place
+     - Mutation
+     - What it changes
+     - Check that covers it
+   * - 14, ``rtl/test_control.sv`` line 52
+     - The scan request is stuck at 0 at pin A of ``u_scan_enable``.
+     - The scan enable never rises, so in scan shift the clock gates close whenever their units are idle. In the RTL the scan enable reaches only the gates' test pins, because the chains are added in the layout, and every gated register has an enable of its own, so no pin changes.
+     - ``test_access`` raises ``test_mode`` with the SCAN request high under ``make test-internal``, and the core checker fails if a gated clock misses a ``clk`` edge. The scan shift simulation covers the netlist by loading SCAN through the TAP and shifting every chain.
+   * - 16, ``rtl/hist_core.sv`` line 315
+     - ``readout_active | corrector_busy`` is stuck at 1 in the corrector's clock-gate enable.
+     - The corrector's clock runs in every cycle. Its valid bits stay 0 while it is idle and the serializer loads only valid results, so only power changes.
+     - The core checker fails if the corrector's clock pulses while no bin is in readout or in flight. Every run has idle spans.
+   * - 27, ``rtl/bank_update.sv`` line 82, bank 0
+     - ``functional_hold`` is stuck at 0 in the read enable.
+     - A read could reach the macro while BIST holds the banks. It cannot occur, because updates and read-and-clears are issued only in accumulation and readout, BIST starts only while the sequencer is idle, and the sequencer refuses START until BIST has ended, which is after the hold falls.
+     - The core checker fails if any bank request is issued while the hold is high, and the bank checker if a functional enable reaches a macro then. Neither has fired in any run.
+   * - 28, ``rtl/bank_update.sv`` line 147, bank 8
+     - Bit 1 of the count forwarded from the count stage is stuck at 0.
+     - An increment of a row in the cycle after an increment of the same row would lose bit 1. In bank 4 and above this cannot occur. The mapper counts a bin once per record, and a word with a push marker holds samples 0 to 3 only, so only bins 0 to 3 are taken in two consecutive words.
+     - The core checker fails if a row of bank 4 or above is taken in the cycle after its update.
+   * - 92, ``rtl/jtag_tap.sv`` line 162
+     - ``scan_control_shift`` loses its reset.
+     - None at the pins. The bit reaches TDO only while the pad is driven, in Shift-IR and Shift-DR, and every Shift-DR and Update-DR of SCAN follows a Capture-DR that loads the scan request.
+     - ``test_access`` leaves the shift bit at 1 and checks that SCAN captures 0 after Test-Logic-Reset and after ``trst_n``, and that TDO does not read 1 in Run-Test/Idle while the shift bit holds 1. Every TAP step checks that TDO never reads 1 outside the shift states.
+   * - 98, ``rtl/bank_update.sv`` line 158, bank 8
+     - ``functional_hold`` is stuck at 0 in the write enable.
+     - A BIST start in the first cycles after the clear sweep meets the sweep's last clear writes. The hold keeps them from the macro, and the mutant writes zeros to the last rows of bank 8, which BIST's first March element overwrites, so no pin changes.
+     - ``test_access`` releases ``rst_n`` so that the BIST start falls in each cycle around the end of the clear sweep. It requires a start that meets held clear writes, and the bank checker fails if a functional enable reaches a macro while the hold is high. The BIST started there must pass.

@@ -428,6 +428,19 @@ package darlingtonia_bench_pkg;
     endfunction
   endclass
 
+  // Internal checks bound into the RTL report here
+  int internal_checks_bound = 0;
+  int internal_errors = 0;
+  string internal_first = "";
+  longint held_clear_writes = 0;
+  longint open_gate_cycles = 0;
+
+  function automatic void internal_error(string message);
+    if (internal_errors < 20) $display("[%0.1f ns] ERROR %s", $realtime, message);
+    if (internal_errors == 0) internal_first = message;
+    internal_errors++;
+  endfunction
+
 endpackage
 
 module darlingtonia_tb;
@@ -2173,6 +2186,140 @@ module darlingtonia_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // test=test_access
+  //--------------------------------------------------------------------------
+
+  // Shift one bit through the SCAN register and return the bit it captured
+  task automatic scan_register(input logic setting, output logic captured);
+    logic [63:0] value;
+    tap_select(IR_SCAN);
+    tap_shift_dr(1, {63'd0, setting}, value);
+    captured = value[0];
+  endtask
+
+  // Release rst_n so that the clear sweep ends near the TCK edge that leaves
+  // Update-DR with the BIST start bit, that edge coming a set number of clk
+  // cycles after the release
+  task automatic bist_start_after_clear(input int cycles, output logic [15:0] result);
+    logic out;
+    realtime update_edge;
+    realtime release_time;
+
+    // Park the TAP in Pause-DR with the start bit shifted in
+    tap_select(IR_BIST_CTRL);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b1, out);
+    tap_step(1'b0, 1'b0, out);
+    @(posedge tck);
+    update_edge = $realtime + 120.0 * TCK_PERIOD_NS;
+    release_time = update_edge - real'(cycles) * clk_period_ns;
+
+    // Start the clear sweep
+    #(release_time - 40.0 - $realtime);
+    pulse_rst(40.0);
+
+    // Leave Pause-DR through Exit2-DR and Update-DR
+    #(update_edge - 2.5 * TCK_PERIOD_NS - $realtime);
+    tms = 1'b1;
+    #(2.0 * TCK_PERIOD_NS);
+    tms = 1'b0;
+    @(posedge tck);
+    wait_clk(30);
+    bist_status(result);
+  endtask
+
+  task automatic test_test_access();
+    logic captured;
+    logic [15:0] result;
+    logic [31:0] status;
+    longint held_before;
+    int accepted;
+    string outcome;
+
+    note("test_access: the SCAN register loads the scan request in Capture-DR");
+    scan_register(1'b1, captured);
+    check(captured === 1'b0, "SCAN register captured 1 before any write");
+    scan_register(1'b1, captured);
+    check(captured === 1'b1, "SCAN register did not capture the written 1");
+
+    // The shift bit holds 1 here, so TDO would read 1 if the pad were driven
+    @(negedge tck);
+    #(10.0);
+    if (tdo === 1'b1) error("TDO driven in Run-Test/Idle with SCAN selected");
+
+    // Test-Logic-Reset clears the request but not the shift bit, so only Capture-DR gives 0 here
+    tap_reset_tms();
+    scan_register(1'b1, captured);
+    check(captured === 1'b0, "SCAN register shifted out 1 after Test-Logic-Reset");
+    pulse_trst(100.0);
+    tap_reset_tms();
+    scan_register(1'b0, captured);
+    check(captured === 1'b0, "SCAN register shifted out 1 after trst_n");
+
+    // Raise test_mode with the SCAN request only under the internal checks
+    // On a netlist this shifts the chains, which the scan shift simulation covers, and on the
+    // RTL only the internal checks can see the gated clocks that it holds open.
+    if (internal_checks_bound == 0) begin
+      note("test_access: scan enable step left out without the internal checks");
+    end else begin
+      note("test_access: test_mode with the SCAN request high holds every clock gate open");
+      scan_register(1'b1, captured);
+      wait_words_drained();
+      test_mode = 1'b1;
+      adc_running = 1'b0;
+      words_on_clk = 1'b1;
+      pulse_rst(40.0);
+      wait_clk(200);
+      test_mode = 1'b0;
+      words_on_clk = 1'b0;
+      adc_running = 1'b1;
+      pulse_rst(40.0);
+      scan_register(1'b0, captured);
+      check(captured === 1'b1, "SCAN request lost in test mode");
+      wait_state(STATE_IDLE, 8, "after test mode");
+      note($sformatf("test_access: clock gates held open for %0d cycles", open_gate_cycles));
+      check(open_gate_cycles >= 150, "test_mode and SCAN were not seen high together");
+    end
+
+    note("test_access: BIST started in each cycle around the end of the clear sweep after rst_n");
+    held_before = held_clear_writes;
+    accepted = 0;
+    for (int cycles = 1015; cycles <= 1040 && accepted < 2; cycles++) begin
+      bist_start_after_clear(cycles, result);
+      if (result === 16'h5) begin
+        outcome = "refused while clearing";
+      end else if (result === 16'h0) begin
+        outcome = "running";
+        accepted++;
+      end else begin
+        outcome = "unexpected";
+        error($sformatf("BIST status %04h after a start at the end of the clear sweep", result));
+      end
+      note($sformatf("test_access: rst_n released %0d cycles before the start: %s", cycles, outcome));
+      if (result === 16'h0) begin
+        read_status(status);
+        if (!status[3]) error($sformatf("STATUS %08h while BIST runs", status));
+        if (accepted == 1) begin
+          bist_wait_done(200.0, result);
+          expect_bist_pass(result, "BIST started right after the clear sweep");
+        end else begin
+          pulse_rst(40.0);
+          wait_clk(8);
+        end
+      end
+    end
+    if (accepted == 0) error("no BIST start was taken in the sweep");
+    if (internal_checks_bound != 0) begin
+      note($sformatf("test_access: %0d bank writes held back by the BIST hold", held_clear_writes - held_before));
+      check(held_clear_writes > held_before, "no BIST start fell while clear writes were in flight");
+    end
+    wait_state(STATE_IDLE, 8, "after the BIST sweep");
+    short_accumulation_check("after the BIST sweep");
+  endtask
+
+  //--------------------------------------------------------------------------
   // test=random
   //--------------------------------------------------------------------------
 
@@ -2445,6 +2592,14 @@ module darlingtonia_tb;
     end
   end
 
+  initial begin : test_access_process
+    wait (test_started);
+    if (test_name == "test_access") begin
+      test_test_access();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : random_process
     wait (test_started);
     if (test_name == "random") begin
@@ -2463,7 +2618,7 @@ module darlingtonia_tb;
     load_correction();
     adc_phase_ns = 0.5 + real'(random_range(0, 90)) / 10.0;
     note($sformatf("test %s, seed %0d, clk %0.3f ns, adc_clk %0.3f ns", test_name, seed, clk_period_ns, adc_period_ns));
-    if (!(test_name inside {"workload", "registers", "bins", "replay", "resets", "bist", "random", "large"})) begin
+    if (!(test_name inside {"workload", "registers", "bins", "replay", "resets", "bist", "random", "large", "test_access"})) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
@@ -2492,9 +2647,12 @@ module darlingtonia_tb;
     join_none
 
     power_on();
+    if (internal_checks_bound != 0) note($sformatf("internal checks bound in %0d places", internal_checks_bound));
+    else note("internal checks not bound");
     test_started = 1'b1;
     wait (test_finished);
     wait_clk(20);
+    if (internal_errors != 0) log.error($sformatf("internal check: %s", internal_first));
     note($sformatf("%0d bins read in all, %0.1f us simulated", readout_bins_total, $realtime / 1000.0));
     if (log.errors == 0) begin
       $display("BENCH PASS");
