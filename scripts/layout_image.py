@@ -7,14 +7,44 @@ import sys
 
 # Drawing order and colours
 LAYERS = [
-    ("core", 0xe8e8e8, 0),
-    ("grid", 0xe0a0a0, 1),
+    ("core", 0xf0f0f0, 0),
+    ("grid", 0xf0c8c8, 1),
     ("regions", 0xe08020, 1),
     ("blockages", 0x909090, 2),
-    ("macros", 0x40a040, 3),
+    ("macros", 0xa0a0a0, 3),
     ("pads", 0x8040a0, 1),
-    ("cells", 0x2050a0, 0),
+    ("clock and repair buffers", 0x606060, 0),
+    ("input side", 0x1f77b4, 0),
+    ("bank update", 0x2ca02c, 0),
+    ("readout multiplexer", 0xff7f0e, 0),
+    ("corrector", 0xd62728, 0),
+    ("reciprocal", 0xbcbd22, 0),
+    ("serializer", 0x9467bd, 0),
+    ("control", 0x8c564b, 0),
+    ("test", 0xe377c2, 0),
 ]
+
+# Unit groups by the unit's instance name under u_core
+GROUPS = {
+    "input side": ("u_adc_capture", "u_sample_fifo", "u_front_end", "u_bin_mapper", "u_bank_steering"),
+    "bank update": ("g_bank",),
+    "readout multiplexer": ("u_readout_mux",),
+    "corrector": ("u_dead_time_corrector", "u_ln_table"),
+    "reciprocal": ("u_reciprocal",),
+    "serializer": ("u_readout_serializer",),
+    "control": ("u_spi_slave", "u_register_file", "u_sequencer"),
+    "test": ("u_jtag_tap", "u_mbist_controller", "u_test_control"),
+}
+
+
+def group_of(name):
+    parts = name.replace("\\", "").split("/")
+    if len(parts) > 2 and parts[0] == "u_core":
+        unit = parts[1].split(".")[0].split("[")[0]
+        for group, units in GROUPS.items():
+            if unit in units:
+                return group
+    return "clock and repair buffers"
 
 
 # OpenROAD's Python reads the database and writes the shapes, and KLayout's Python draws them.
@@ -37,8 +67,8 @@ def dump(database_path, shapes_path):
             add("macros", inst.getBBox())
         elif master.isPad() or master.getName().startswith("bondpad"):
             add("pads", inst.getBBox())
-        elif master.isCore():
-            add("cells", inst.getBBox())
+        elif master.isCore() and not master.isFiller() and not master.getName().startswith("sg13g2_fill"):
+            add(group_of(inst.getName()), inst.getBBox())
     for region in block.getRegions():
         for box in region.getBoundaries():
             add("regions", box)
