@@ -64,3 +64,5 @@ test_hold_held,2026-12-26,90c52a9,global_route,-1.516,-22.72,-0.021,0,,,,scratch
 route_margin,2026-12-26,7b64dac,global_route,,,,0,,,,no via stacks in the gap's mouths: first global route with the cut ended without overflow after 21 extra iterations; GRT-0116 in the incremental route after the repairs
 clean_rebuild,2026-12-26,7b64dac,useful_skew,-0.215,-0.36,0.039,0,0,,,no via stacks in the gap's mouths; global route passed at -1.871 (TNS -37.72); 6_final -1.135; 7_eco -0.725; 7_1 -0.215 at the flow's estimate; run at low priority beside the rebuild of record and stopped in 7_2
 clean_rebuild,2026-12-26,43a5ac6,test_hold,0.083,0.00,0.060,0,0,706021,57.5,make signoff SIGNOFF_ARGS=--record in a fresh clone from an empty build folder; sign-off OPEN with only the top_layer tool row; die_area_um2 goal passes; flow figures equal sign-off's (setup +0.083; capture setup with the scan enable held)
+route_margin_probe,2026-12-26,43a5ac6,global_route,,,,93,,,,scratch: every net routed again with the capacity cut on the post-repair 5_1 database; 82 overflowing gcells (19 at the gap's west mouth and 48 beyond the core's east edge)
+route_margin_probe,2026-12-26,7b64dac,global_route,,,,11,,,,scratch: the same on the post-repair database of the grid without stacks in the gap's mouths; 11 overflowing gcells (10 at the gap's west mouth on the readout multiplexer's and corrector's nets)
