@@ -154,6 +154,35 @@ paths (``product_part`` and ``exponent``). The global-route estimate is 3.5 to 4
 the estimate after the tree on this design, so a small change in where the corrector's nets
 route moves the setup figure by more than a nanosecond.
 
+Region for the corrector
+------------------------
+
+The layout picture with the cells coloured by unit (``clean_rebuild_43a5ac6.png``, drawn again
+by the current ``scripts/layout_image.py``) shows the corrector, 19,272 cells and 228,210 um2,
+about half of the standard-cell area, spread from the south-east band into the middles of
+channels A and B, the east column and the west column beside the gap. A scratch run
+(``make global_route`` in a clone of 5dd9f67 with the synthesis and floorplan databases of
+43a5ac6) put the corrector into one inclusive region, the core south of the gap between the
+strip pairs, which is 59% of the free core and so above the half at which the earlier regions
+came out with negative free area (``unit_regions.rst``). The placer took it, but counted the
+sites outside the region as fixed in the region's own placer (76.6% utilization there) and
+kept every other cell out of the region::
+
+    [INFO GPL-0014] Region name: corrector.
+    [INFO GPL-0019] Utilization:                    76.614 %
+    [WARNING GPL-0302] Target density 0.5000 is too low for the available free area.
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    [WARNING GPL-0999] Revert to iter:  318 overflow: 0.245 HPWL: 2885349942
+    [ERROR DPL-0017] cannot place instance u_core/u_dead_time_corrector/product_part\[3\]\[19\]$_DFF_P_.
+
+The rest of the design was pressed into the northern 41% of the core, with cells still over the
+macros when the placer reverted (``corrector_region_trial.png``), and detailed placement stopped.
+Regions in this OpenROAD therefore act as fences for every other cell, so a compact corrector
+needs a different means: a soft placement blockage over the channels' middles and the west
+column beside the gap, or cluster placement of the corrector ahead of the rest.
+
+.. image:: corrector_region_trial.png
+
 Open
 ----
 
