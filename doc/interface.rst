@@ -6,7 +6,7 @@ Darlingtonia-HIST sits between a 400 MS/s 6-bit ADC on its west side and the acq
 Pins
 ----
 
-All signal pins are 3.3 V I/O cells of the kit. Inputs use sg13g2_IOPadIn, the readout bus sg13g2_IOPadOut16mA, ``spi_miso`` and ``irq`` sg13g2_IOPadOut4mA and ``tdo`` sg13g2_IOPadTriOut4mA.
+The pad numbers, supply pads and bond-pad positions are in the pinout (``doc/pinout.rst``), which is generated from the final layout. All signal pins are 3.3 V I/O cells of the kit. Inputs use sg13g2_IOPadIn, the readout bus sg13g2_IOPadOut16mA, ``spi_miso`` and ``irq`` sg13g2_IOPadOut4mA and ``tdo`` sg13g2_IOPadTriOut4mA.
 
 .. list-table::
    :header-rows: 1
