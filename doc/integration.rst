@@ -90,7 +90,7 @@ The pinout, with every pad's number, net, cell and bond-pad position, is ``doc/p
 Power and IR drop
 -----------------
 
-The figures below are those of the rebuild of record at commit 43a5ac6 (``runs/clean_rebuild_43a5ac6.rst``), except where another run is named. Sign-off computes power in the ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from the testbench's workload run (``+test=workload``) on the final netlist, a sustained accumulation at the highest arrival rate that the front end produces. Loads are the SDC's 5 pF on every output, and the parasitics are extracted from the layout.
+The figures below are those of the release run at commit 86c3c70 (``runs/release_1_0.rst``). Sign-off computes power in the ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from the testbench's workload run (``+test=workload``) on the final netlist, a sustained accumulation at the highest arrival rate that the front end produces. Loads are the SDC's 5 pF on every output, and the parasitics are extracted from the layout.
 
 .. list-table::
    :header-rows: 1
@@ -100,21 +100,21 @@ The figures below are those of the rebuild of record at commit 43a5ac6 (``runs/c
      - Run
    * - Power at the workload
      - 44.93 mW
-     - ``runs/clean_rebuild_43a5ac6.rst``
+     - ``runs/release_1_0.rst``
    * - Static IR drop, limit 1.6% per rail at that power
      - passes on both rails
-     - ``runs/clean_rebuild_43a5ac6.rst``
+     - ``runs/release_1_0.rst``
    * - Static IR drop on ``VDD``
-     - 3.4 mV (0.28%)
-     - ``runs/clean_rebuild.rst`` (layout of d981f01)
+     - 3.36 mV (0.28%)
+     - ``runs/release_1_0.rst``
    * - Static IR drop on ``VSS``
-     - 3.6 mV (0.30%)
-     - ``runs/clean_rebuild.rst`` (layout of d981f01)
+     - 3.59 mV (0.30%)
+     - ``runs/release_1_0.rst``
    * - Current density at 1.25 times the load
      - 49.1% of the LEF limit at worst (a ``VSS`` Metal1 rail), 34.8% on ``VDD``
-     - ``runs/clean_rebuild_43a5ac6.rst``
+     - ``runs/release_1_0.rst``
 
-The record of 43a5ac6 gives the IR check's verdict but not its voltages. The millivolt figures come from the sign-off of d981f01, whose layout differs from that of 43a5ac6 only in the last two stages before the GDS, ``7_1_useful_skew`` and ``7_2_test_hold`` (power 44.927 mW against 44.933 mW). The limit of 1.6% at the workload's power is the requirement of 2% at 1.25 times that power, because static drop is linear in current. The drop leaves out the pads' own current.
+Of the 44.93 mW, the clock trees take 21.71 mW, the pads 5.21 mW and the macros 3.81 mW. The limit of 1.6% at the workload's power is the requirement of 2% at 1.25 times that power, because static drop is linear in current. The drop leaves out the pads' own current.
 
 The nine macros enter these figures through the kit's own views of RM_IHPSG13_2P_1024x32_c2_bm_bist. Their power comes from the kit's Liberty of the typical corner, and the grid reaches them at the Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``) of the kit's LEF abstract. The drop inside a macro is therefore not part of the IR figures, so treat the IR drop at the macros as an estimate. The SRAM timing does not rest on a typical-only model, because the kit gives the macro's Liberty at the slow, typical and fast corners. The kit's fast view of the macro is characterized at -55 C, while the cells and pads are timed at -40 C in the fast corner, so hold at the macro pins in that corner rests on the colder view.
 
@@ -198,9 +198,9 @@ The FPGA samples the readout bus on the rising edge of ``ro_clk``. The words cha
 
 The SPI lines are oversampled by ``clk``. Keep ``spi_sclk`` high and low for at least 45 ns each (10 MHz at most), keep ``spi_cs_n`` high for at least 100 ns between frames, and change ``spi_mosi`` on the falling edge of ``spi_sclk``. The frame format and the ``spi_miso`` timing are in ``doc/interface.rst`` (SPI register port). TDO changes on the falling edge of ``tck``, and the testbench changes TMS and TDI on the falling edge too.
 
-``spi_miso`` and ``irq`` use 4 mA pads, which spend most of their 8 ns bound driving the board's 5 pF. In the rebuild of record the worst setup path of the scan shift mode at the slow corner is the one to ``irq``, which met the bound by 0.487 ns with 5.84 ns in the pad (``runs/clean_rebuild_43a5ac6.rst``).
+``spi_miso`` and ``irq`` use 4 mA pads, which spend most of their 8 ns bound driving the board's 5 pF. In the release run the worst setup path of the scan shift mode at the slow corner is the one to ``irq``, which met the bound by 0.487 ns with 5.84 ns in the pad (``runs/release_1_0.rst``).
 
-The rebuild of record met setup, recovery and output setup in every mode and corner, with the readout bus against ``ro_clk`` and the capture-mode strobe at the readout pins. Its worst slacks are +0.083 ns of setup and +0.060 ns of hold, and it passes the port skew limit in every mode (``runs/clean_rebuild_43a5ac6.rst``, ``README.md``).
+The release run met setup, recovery and output setup in every mode and corner, with the readout bus against ``ro_clk`` and the capture-mode strobe at the readout pins. Its worst slacks are +0.083 ns of setup and +0.060 ns of hold, and it passes the port skew limit in every mode (``runs/release_1_0.rst``, ``README.md``).
 
 The scan modes have their own tester budgets, which are given under production test.
 
@@ -246,7 +246,7 @@ You program the part over SPI mode 0 with 40-bit frames (read bit, 7-bit address
 8. Send push markers on ``push_in``. The first marker after the clear opens record 1, and the marker after the P-th record ends the accumulation.
 9. Receive the readout on the east pins. Clear EVENTS[0] by writing 1 to it.
 
-The readout starts on its own after the end-of-accumulation marker. Bins leave in order from bin 0, one every four ``clk`` cycles, as two 16-bit words of a 24.8 fixed-point result, upper word first. ``ro_last`` marks the second word of the last bin, and a full readout of 9,216 bins takes 36,864 ``clk`` cycles. The first corrected bin reaches the east pins at most 32 ``clk`` cycles after the ADC launches the marker's word. The testbench measured 30 cycles, against 31 in the specification's worst case (``runs/signoff.csv``, written by the rebuild of record). The word format and the result for each raw count are in ``doc/interface.rst`` (Readout).
+The readout starts on its own after the end-of-accumulation marker. Bins leave in order from bin 0, one every four ``clk`` cycles, as two 16-bit words of a 24.8 fixed-point result, upper word first. ``ro_last`` marks the second word of the last bin, and a full readout of 9,216 bins takes 36,864 ``clk`` cycles. The first corrected bin reaches the east pins at most 32 ``clk`` cycles after the ADC launches the marker's word. The testbench measured 30 cycles, against 31 in the specification's worst case (``runs/signoff.csv``, written by the release run). The word format and the result for each raw count are in ``doc/interface.rst`` (Readout).
 
 ``irq`` is active high and a level. It is the registered OR of every EVENTS bit that IRQ_ENABLE enables, and it stays high until you clear the event. The events are readout done, a refused write to a locked register, a refused P = 0, a refused START and a FIFO overflow. What happens when requests meet, for example a START during BIST or a write during accumulation, is in ``doc/interface.rst`` (Where requests meet).
 
@@ -266,16 +266,16 @@ Full scan runs in eight chains. Chain ``k`` takes its scan-in from ``adc_data[k]
      - Run
    * - Chains
      - 8
-     - ``runs/clean_rebuild_43a5ac6.rst``
+     - ``runs/release_1_0.rst``
    * - Flops per chain
      - 460 to 461
-     - ``runs/clean_rebuild_43a5ac6.rst``
+     - ``runs/release_1_0.rst``
    * - Lockup latches
      - 4, where a chain passes between the ``clk`` and ADC-domain trees
-     - ``runs/clean_rebuild_43a5ac6.rst``
+     - ``runs/release_1_0.rst``
    * - Shift simulation of the final netlist
      - every chain returns its pattern after exactly as many shift cycles as it has flops
-     - ``runs/clean_rebuild_43a5ac6.rst``
+     - ``runs/release_1_0.rst``
 
 1. Set ``test_mode`` to 1. The ADC-domain logic then runs from ``clk``, the reset synchronizers pass ``rst_n`` straight through, and the clock gates are held open while the scan enable is set.
 2. Release ``trst_n`` before you load the SCAN instruction, and keep it high until ``test_mode`` falls, because in test mode it reaches the TAP registers directly.
@@ -367,7 +367,7 @@ BIST runs March C- on all nine macros at once through their BIST ports. It runs 
 
 A request is taken once, and neither reset alone starts BIST again. ``rst_n`` aborts a running BIST and clears its result. ``trst_n`` or Test-Logic-Reset leaves a running BIST and its result alone. Done reaches ``tck`` through a synchronizer, so wait two ``tck`` cycles after a reset before you read the status. A START over SPI while BIST runs is refused and sets EVENTS[3]. The banks hold zeros after a BIST that passes.
 
-The BIST simulation of the final netlist (``scripts/bist_netlist.py``) follows the same sequence. It releases both resets, waits 1,200 ``clk`` cycles for the bank clear, takes the TAP through Test-Logic-Reset, loads BIST_CTRL with 1 and polls BIST_STATUS until done. In the rebuild of record it passed with good macros and named bank 3 alone when one cell of bank 3 was stuck (``runs/clean_rebuild_43a5ac6.rst``).
+The BIST simulation of the final netlist (``scripts/bist_netlist.py``) follows the same sequence. It releases both resets, waits 1,200 ``clk`` cycles for the bank clear, takes the TAP through Test-Logic-Reset, loads BIST_CTRL with 1 and polls BIST_STATUS until done. In the release run it passed with good macros, and in nine more runs side by side, each with one cell stuck in one bank, it named exactly that bank (``runs/release_1_0.rst``).
 
 Hand-off views
 --------------
@@ -396,22 +396,21 @@ Hand-off views
    * - Simulation reports
      - the BIST and scan shift simulations of the final netlist
 
-To rebuild the database behind these views, run ``make signoff`` with an empty build folder. It rebuilds every stage from synthesis to the GDS, runs the sign-off command on the layout and then the project's own checks, and fails if either fails. ``make handoff`` takes the parasitics and the simulation reports from that run, so run ``make signoff`` first. The rebuild of record ran that way in a fresh clone and took 2 hours 45 minutes to the GDS and 55 minutes of sign-off (``runs/clean_rebuild_43a5ac6.rst``). You need the tools listed in ``README.md`` (Running it).
+To rebuild the database behind these views, run ``make signoff`` with an empty build folder. It rebuilds every stage from synthesis to the GDS, runs the sign-off command on the layout and then the project's own checks, and fails if either fails. ``make handoff`` takes the parasitics and the simulation reports from that run, so run ``make signoff`` first. The release run ran that way in a fresh clone and took 2 hours 18 minutes to the GDS and 58 minutes of sign-off (``runs/release_1_0.rst``). You need the tools listed in ``README.md`` (Running it).
 
 Open items and estimates
 ------------------------
 
-The design is not signed off. Sign-off of the rebuild of record ends ``SIGNOFF OPEN`` with 27 checks passed and one item open, the routing check's ``top_layer`` row (``runs/clean_rebuild_43a5ac6.rst``). That row is a fault of the command. Each signal pad's bond pad is a kit cell (bondpad_70x70) on TopMetal2 at the outer edge of its pad cell, and the command counts all 58 as signals above Metal5. The project's floorplan check (``scripts/check_floorplan.py``, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
+The design is not signed off. Sign-off of the release run ends ``SIGNOFF OPEN`` with 27 checks passed and one item open, the routing check's ``top_layer`` row (``runs/release_1_0.rst``). That row is a fault of the command. Each signal pad's bond pad is a kit cell (bondpad_70x70) on TopMetal2 at the outer edge of its pad cell, and the command counts all 58 as signals above Metal5. The project's floorplan check (``scripts/check_floorplan.py``, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
 
 The following were not run on this layout or rest on an estimate.
 
-* The kit's six extra-rule DRC decks were not run. Sign-off leaves them out for a design of over 10,000 cells, as at a release, and runs the main and density rules, which pass. On an earlier layout (``runs/routing_useful_skew.rst``) four of the six found nothing, and the maximal-rule and latch-up decks had no result after about 130 minutes.
+* The kit's maximal-rule and latch-up DRC decks have no result. In a run of their own on this layout, the other four extra-rule decks found nothing and those two were stopped after about 145 minutes (``runs/release_1_0.rst``). Sign-off leaves the six extra-rule decks out for a design of over 10,000 cells, as at a release, and runs the main and density rules, which pass.
 * The back-end deck marks the recommended 7 um metal exit at every pad (Pad.fR). Sign-off notes it for the kit's bond pad against its I/O cell and does not count it.
 * The IR drop inside the macros is not modelled, because sign-off sees them through the kit's LEF abstract. Treat the IR figures at the macros as an estimate.
-* The IR voltages quoted above were measured on the layout of d981f01. The rebuild of record passed the same check without recording its voltages.
-* ``make route-margin`` was not run on this layout. On the identical global-route inputs of d981f01 the margin run, with one routable track less per layer over the gaps and mouths, ended with overflow at the west mouth of the gap between the strips N2 and S2 and at the east mouths of channels A and B (``runs/routing_margin.rst``).
+* ``make route-margin`` was not run on this layout. On identical global-route inputs the margin run, with one routable track less per layer over the gaps and mouths, ended with overflow at the west mouth of the gap between the strips N2 and S2 and at the east mouths of channels A and B (``runs/routing_margin.rst``).
 * The clock-slew check had no limit to measure and reads N/A.
 * The test-mode repair before routing (``4_2_test_hold``) still repairs setup with the scan enable free. With the enable held there, a scratch run's setup at global route went from -0.470 to -1.516 ns, which has not been diagnosed. Sign-off times the test modes with the enable held, and they pass.
 * Only the shift of the scan chains was simulated. The hand-off holds no capture patterns and no fault coverage.
-* The margins at sign-off are thin, +0.083 ns of setup and +0.060 ns of hold. The worst paths of each mode, and the next step on each, are in ``runs/clean_rebuild_43a5ac6.rst``.
+* The margins at sign-off are thin, +0.083 ns of setup and +0.060 ns of hold. The worst paths of each mode are in ``runs/release_1_0.rst``, and the next step on each in ``runs/clean_rebuild_43a5ac6.rst``, whose layout the release run repeats.
 * ``irq`` keeps 0.487 ns against its 8 ns bound in scan shift. Placing its register beside its pad would give margin, and so would a 16 mA pad, which changes the pinout and needs the board's agreement.

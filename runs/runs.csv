@@ -67,3 +67,4 @@ clean_rebuild,2026-12-26,43a5ac6,test_hold,0.083,0.00,0.060,0,0,706021,57.5,make
 route_margin_probe,2026-12-26,43a5ac6,global_route,,,,93,,,,scratch: every net routed again with the capacity cut on the post-repair 5_1 database; 82 overflowing gcells (19 at the gap's west mouth and 48 beyond the core's east edge)
 route_margin_probe,2026-12-26,7b64dac,global_route,,,,11,,,,scratch: the same on the post-repair database of the grid without stacks in the gap's mouths; 11 overflowing gcells (10 at the gap's west mouth on the readout multiplexer's and corrector's nets)
 corrector_region,2026-12-26,5dd9f67,detail_place,,,,,,,,scratch: the corrector in one inclusive region south of the gap (59% of the free core); global placement diverged and reverted with overflow 0.245, the other cells pressed into the north; DPL-0017 in detailed placement
+release_1_0,2026-12-26,86c3c70,test_hold,0.083,0.00,0.060,0,0,706021,57.5,make signoff SIGNOFF_ARGS=--record and make handoff in a fresh clone from an empty build folder; sign-off OPEN with only the top_layer tool row; every own check passes; BIST names each of the nine banks; 14 hand-off views; databases byte for byte those of 43a5ac6
