@@ -41,6 +41,74 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Keep the via stacks out of the mouths of the gap between the strip pairs
+# Each TopMetal1 strap drops a via stack with a 5.6 um Metal5 landing onto every row's rails.
+# The rows of the gap between two strip pairs carry only clock and repair buffers, and there
+# the stacks within 150 um of the macros' edges took horizontal tracks from gcell columns that
+# every route into the gap must cross: the column of the first stack overflowed at global
+# route in the clean rebuild of 156cb78 and in the margin run of d981f01. The stacks in those
+# mouths are removed down from TopMetal1, and the gap's rails are fed by the stacks further in
+# and by those of the columns beside the stack.
+set block [ord::get_db_block]
+set strip_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set strip_edges [$box yMin] [$box yMax]
+    lappend macro_x [$box xMin] [$box xMax]
+  }
+}
+set west_x [tcl::mathfunc::min {*}$macro_x]
+set east_x [tcl::mathfunc::max {*}$macro_x]
+set mouth [ord::microns_to_dbu 150.0]
+set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
+set strip_bottoms [lsort -integer [dict keys $strip_edges]]
+set mouths {}
+foreach lower $strip_bottoms upper [lrange $strip_bottoms 1 end] {
+  if {$upper eq ""} {
+    break
+  }
+  set gap_y0 [dict get $strip_edges $lower]
+  if {$upper - $gap_y0 > 0 && $upper - $gap_y0 < $channel} {
+    lappend mouths [list $west_x $gap_y0 [expr {$west_x + $mouth}] $upper]
+    lappend mouths [list [expr {$east_x - $mouth}] $gap_y0 $east_x $upper]
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach area $mouths {
+        lassign $area x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set top [[$via getTopLayer] getName]
+      } else {
+        set top [[$box getTechLayer] getName]
+      }
+      if {$top in {Metal2 Metal3 Metal4 Metal5 TopMetal1} && !([$box isVia] == 0 && $top eq "TopMetal1")} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "\[flow\] [llength $mouths] gap mouths, $removed via stack shapes removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
