@@ -107,8 +107,9 @@ cut_rows
 
 # Cover the rows of a rectangle with fixed fillers
 # The global placer does not keep out of a blockage over live rows, so keep-outs are covered
-# with fixed filler cells instead, which the clock tree stage removes. Clock and repair buffers
-# can then use them, and the grid still reaches their rows.
+# with fixed filler cells instead, which detailed placement removes before its first
+# legalization. Clock and repair buffers can then use them, and the grid still reaches their
+# rows.
 set keepout_count 0
 proc keep_out {x0 y0 x1 y1} {
   global keepout_count
@@ -140,14 +141,10 @@ proc keep_out {x0 y0 x1 y1} {
 # Keep logic out of the gaps between strip pairs
 # Each gap lies between the backs of two strips, away from every pin edge, so a cell placed
 # there is a strip's height from its macro's pins. Without a keep-out the placer moved most of
-# one bank's update logic into the gap behind its macro.
-# The keep-out reaches the halos in the gap's mouths, the 150 um at each end where the grid
-# drops no via stacks. With 20 um of free rows left there, the placer put register file, SPI
-# and corrector cells at the west mouth, and their wires took its last horizontal tracks.
-# Further in, the rows beside each strip stay free for the corrector's cells between its
-# parts north and south of the gap, and keeping them out of the whole gap cost 0.9 ns of
-# setup at global route.
-set mouth_width 150.0
+# one bank's update logic into the gap behind its macro. The keep-out reaches the halos: with
+# 20 um of free rows left beside each strip, the placer put about 770 cells of the corrector,
+# the readout multiplexer and the SPI slave there, and their wires took the last horizontal
+# tracks at the gap's west mouth.
 set gap_count 0
 foreach upper $strips lower [lrange $strips 1 end] {
   if {$lower eq ""} {
@@ -158,11 +155,7 @@ foreach upper $strips lower [lrange $strips 1 end] {
   if {$upper_orientation ne "MX" || $lower_orientation ne "R0"} {
     continue
   }
-  set gap_y0 [expr {$lower_y + $macro_height}]
-  set gap_x1 [expr {$east_x + $macro_width}]
-  keep_out $west_x [expr {$gap_y0 + $halo}] [expr {$west_x + $mouth_width}] [expr {$upper_y - $halo}]
-  keep_out [expr {$west_x + $mouth_width}] [expr {$gap_y0 + 20.0}] [expr {$gap_x1 - $mouth_width}] [expr {$upper_y - 20.0}]
-  keep_out [expr {$gap_x1 - $mouth_width}] [expr {$gap_y0 + $halo}] $gap_x1 [expr {$upper_y - $halo}]
+  keep_out $west_x [expr {$lower_y + $macro_height + $halo}] [expr {$east_x + $macro_width}] [expr {$upper_y - $halo}]
   incr gap_count
 }
 
