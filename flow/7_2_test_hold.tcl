@@ -45,6 +45,28 @@ proc capture_slacks {label} {
   list $setup [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
+# Hold the crossings between the two trees to their functional bound
+# In the scan modes the sample FIFO's crossings are paths of one clock with a whole period and
+# a hold check, but the functional modes bound them to 4.8 ns. On a layout whose ADC-domain
+# tree arrived 2.5 ns before clk in capture (commit 667faf7), this repair put 3.7 ns of delay
+# cells on them, and the functional mode then missed that bound by 1.553 ns, which this
+# stage's capture-mode timing does not see. The bound is applied here as well, so that the
+# hold repair keeps within it.
+set adc_registers {}
+set core_registers {}
+foreach clock_pin [all_registers -clock_pins] {
+  set register [get_cells -of_objects $clock_pin]
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {[string match "*adc_clock*" [get_full_name [get_cells -of_objects $driver]]]} {
+    lappend adc_registers $register
+  } else {
+    lappend core_registers $register
+  }
+}
+puts "\[flow\] [llength $adc_registers] registers on the ADC-domain tree bound to the crossing's 4.8 ns"
+set_max_delay -ignore_clock_latency -from $adc_registers -to $core_registers 4.8
+set_max_delay -ignore_clock_latency -from $core_registers -to $adc_registers 4.8
+
 read_corner_parasitics [skew_stage_extraction]
 lassign [capture_slacks ${stage}_before] setup_before hold_before
 

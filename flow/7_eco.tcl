@@ -119,6 +119,10 @@ set mux_name [$clock_mux getName]
 set tree_latency [expr {[mean_arrival $adc_registers] - [get_property [get_pins $mux_name/X] arrival_max_rise]}]
 set mux_delay [expr {[get_property [get_pins $mux_name/X] arrival_max_rise] - [get_property [get_pins $mux_name/A0] arrival_max_rise]}]
 set core_mean [mean_arrival $core_registers]
+# Stop on a register that the clock does not reach, which gives an infinite mean
+if {!($tree_latency > -1e6 && $tree_latency < 1e6 && $core_mean > -1e6 && $core_mean < 1e6)} {
+  error "7_eco: a clk or ADC-domain register has no clock arrival"
+}
 set test_input [$clock_mux findITerm A1]
 for {set step 0} {$step < 6} {incr step} {
   set test_arrival [expr {[get_property [get_pins $mux_name/A1] arrival_max_rise] + $mux_delay + $tree_latency}]

@@ -312,7 +312,7 @@ proc balance_clock_trees {label update {tolerance 0.06}} {
       if {[net_load_count $net] < 8} {
         lassign [$inst getLocation] x y
         set arrival [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
-        dict lappend branches $tree [list $net $x $y $arrival]
+        dict lappend branches $tree [list [$net getName] $x $y $arrival]
       }
     }
     set moved 0
@@ -326,8 +326,15 @@ proc balance_clock_trees {label update {tolerance 0.06}} {
       lassign [$leaf getLocation] leaf_x leaf_y
       set best ""
       set best_gap inf
+      # Look each branch up by name, because an earlier move in this round can have removed
+      # its buffer and net as idle. A stale net object connected the leaves of bin_mapper
+      # registers to a freed net on the rebuild of commit 667faf7, and left them unclocked.
       foreach branch [dict get $branches $tree] {
-        lassign $branch net x y branch_arrival
+        lassign $branch net_name x y branch_arrival
+        set net [[ord::get_db_block] findNet $net_name]
+        if {$net eq "NULL"} {
+          continue
+        }
         set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
         set predicted [expr {$branch_arrival + $own_delay + 0.1 * $distance / [ord::microns_to_dbu 250.0]}]
         if {$distance > $reach || $net eq [$input getNet] || [net_load_count $net] >= 8
