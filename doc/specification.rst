@@ -278,7 +278,7 @@ The board fixes the data flow: the ADC is on the west and the FPGA on the east. 
 
 The macros stand in horizontal strips of two, with their pin edges facing. At nine banks there are five strips. From north to south they are N1 (banks 0 and 1, pins down, R0), channel A, N2 (banks 2 and 3, pins up, MX), a 100 um gap, S2 (banks 4 and 5, pins down), channel B, S1 (banks 6 and 7, pins up), and bank 8 alone, pins up, below a channel of its own. The stack is 5 x 385.37 + 3 x 200 + 100 = 2,627 um high, which leaves bands of 265 um north and south of it for the control units. Each channel is 200 um high and holds the ``bank_update`` logic of its banks along the pin edges. A 200 um channel has about 830 horizontal tracks on Metal1 to Metal5 against about 200 nets. The two macros of a strip stand 60 um apart, and that gap carries clock buffers, the BIST broadcast and vertical power, with a partial blockage that lets logic take a fifth of it.
 
-The 100 um gap between the two strip pairs lies between the backs of N2 and S2, away from every pin edge. Its rows, up to the macros' halos, are covered by fixed filler cells during global placement, so that the placer puts no logic there, because a cell there would be a strip's height from its macro's pins, and because the gap's horizontal tracks are needed by the wires that enter it at its west mouth. The fillers are removed before the first legalization. The repair buffers, the tree's buffers and the later repairs may then use the gap, which keeps a branch point between N2 and S2 from being moved past one of them. The power grid drops no via stacks within 150 um of the macros' west and east edges in the gap, so that the columns of the mouths keep their horizontal tracks (``runs/routing_margin.rst``). The pocket west and south of bank 8, the lone macro of the lowest strip, is kept free in the same way, because it reaches the rest of the core only around that macro. Without it the placer put most of the corrector's ln table there, split from the rest of the corrector by the macro (``runs/routing_outline_53.rst``).
+The 100 um gap between the two strip pairs lies between the backs of N2 and S2, away from every pin edge. Its rows are covered by fixed filler cells until the clock tree stage, so that the placers put no logic there, because a cell there would be a strip's height from its macro's pins. The tree's buffers and the timing repairs may then use the gap, which keeps a branch point between N2 and S2 from being moved past one of them. The pocket west and south of bank 8, the lone macro of the lowest strip, is kept free in the same way, because it reaches the rest of the core only around that macro. Without it the placer put most of the corrector's ln table there, split from the rest of the corrector by the macro (``runs/routing_outline_53.rst``).
 
 The west column holds ``adc_capture`` and ``sample_fifo`` at mid-height, then ``front_end``, ``bin_mapper`` and ``bank_steering``, feeding the channels from their west ends. The readout serializer sits next to the readout pads on the east edge. The corrector and the last level of ``readout_mux`` are left to the placer, which spreads them over the channels and bands east of the banks. ``spi_slave`` and ``register_file`` sit in the north band near the SPI pads, and ``jtag_tap``, ``mbist_controller`` and ``test_control`` in the south band near the JTAG pads. The north and south core supply pairs are placed on the western half of their edges, because the west edge has no core pads.
 

@@ -9,6 +9,18 @@ protect_cells 1
 set block [ord::get_db_block]
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
+# Free the gaps between strip pairs
+# The fixed fillers kept the placers out. The tree's buffers and the repairs may use the gaps,
+# so that a branch point between two strips is not legalized past one of them.
+set keepout_count 0
+foreach inst [$block getInsts] {
+  if {[string match gap_keepout_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr keepout_count
+  }
+}
+puts "\[flow\] $keepout_count fillers taken out of the gaps between strip pairs"
+
 # Split a list of iterms into groups of at most eight, halving along the longer side
 proc split_by_location {iterms} {
   if {[llength $iterms] <= 8} {

@@ -92,10 +92,10 @@ proc report_stage_timing {name} {
   puts [format "\[flow\] %s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $name $setup $tns $hold]
 }
 
-# Legalize with a reach across a strip
-# A strip and its halos leave a band of about 405 um with no free row, and repair can put a
-# buffer in it on a wire that crosses it. The default reach of 100 rows (378 um) cannot bring
-# such a cell out.
+# Legalize with a reach across the blocked gap between strip pairs
+# The gap, the two strips and their halos leave a band of about 510 um with no free row, and
+# repair can put a buffer in it on a wire that crosses it. The default reach of 100 rows
+# (378 um) cannot bring such a cell out.
 proc legalize {} {
   detailed_placement -max_displacement {500 600}
 }

@@ -7,20 +7,6 @@ open_stage 3_1b_scan_stitch slow
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
 
-# Free the gaps between strip pairs and the pocket
-# The fixed fillers kept the global placer out. They go before the first legalization, so
-# that a cell left in a gap and the repair buffers are legalized into its rows and not past
-# a strip, and so that the clock tree's buffers and later repairs may use the gaps.
-set block [ord::get_db_block]
-set keepout_count 0
-foreach inst [$block getInsts] {
-  if {[string match gap_keepout_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr keepout_count
-  }
-}
-puts "\[flow\] $keepout_count fillers taken out of the gaps between strip pairs"
-
 # Legalize the placement and the repair buffers
 legalize
 

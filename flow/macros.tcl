@@ -107,9 +107,9 @@ cut_rows
 
 # Cover the rows of a rectangle with fixed fillers
 # The global placer does not keep out of a blockage over live rows, so keep-outs are covered
-# with fixed filler cells instead, which detailed placement removes before its first
-# legalization. Clock and repair buffers can then use them, and the grid still reaches their
-# rows.
+# with fixed filler cells instead, which the clock tree stage removes. Clock and repair buffers
+# can then use them, and the grid still reaches their rows. Rows within 20 um of a strip fail
+# the detailed placer's row check beside the halos, so the rectangles stop short of them.
 set keepout_count 0
 proc keep_out {x0 y0 x1 y1} {
   global keepout_count
@@ -141,10 +141,7 @@ proc keep_out {x0 y0 x1 y1} {
 # Keep logic out of the gaps between strip pairs
 # Each gap lies between the backs of two strips, away from every pin edge, so a cell placed
 # there is a strip's height from its macro's pins. Without a keep-out the placer moved most of
-# one bank's update logic into the gap behind its macro. The keep-out reaches the halos: with
-# 20 um of free rows left beside each strip, the placer put about 770 cells of the corrector,
-# the readout multiplexer and the SPI slave there, and their wires took the last horizontal
-# tracks at the gap's west mouth.
+# one bank's update logic into the gap behind its macro.
 set gap_count 0
 foreach upper $strips lower [lrange $strips 1 end] {
   if {$lower eq ""} {
@@ -155,7 +152,7 @@ foreach upper $strips lower [lrange $strips 1 end] {
   if {$upper_orientation ne "MX" || $lower_orientation ne "R0"} {
     continue
   }
-  keep_out $west_x [expr {$lower_y + $macro_height + $halo}] [expr {$east_x + $macro_width}] [expr {$upper_y - $halo}]
+  keep_out $west_x [expr {$lower_y + $macro_height + 20.0}] [expr {$east_x + $macro_width}] [expr {$upper_y - 20.0}]
   incr gap_count
 }
 
