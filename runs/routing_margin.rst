@@ -183,18 +183,144 @@ column beside the gap, or cluster placement of the corrector ahead of the rest.
 
 .. image:: corrector_region_trial.png
 
+Logic out of the whole gap
+--------------------------
+
+The keep-out of 86c3c70 stopped 20 um short of each strip, and the placer filled those rows:
+773 cells at detailed placement, 590 of them the corrector's, with 52 of the readout
+multiplexer, 50 of the SPI slave and 16 of the register file. The register file's and the SPI
+slave's cells sat at the west mouth (x = 540 to 650 um), next to the overflowing gcells, and the
+reciprocal's outputs ran from the west column to corrector cells in the gap. Commit 667faf7
+extends the keep-out to the halos over the whole gap and adds the grid without stacks in the
+mouths (as 7b64dac). Its fillers now go before the first legalization: kept until the tree
+stage as before, they left a band of 510 um without a free row, the first legalization moved
+a cell 581 um, and the paths after buffering lost 1.8 ns (scratch run, stopped).
+
+``scripts/route_usage.tcl`` on the post-repair global-route databases, fewest free tracks in
+one direction of a gcell:
+
+=============================== =============== ===============
+Region, direction               86c3c70         667faf7
+=============================== =============== ===============
+N2-S2 west mouth, horizontal    10              15
+N2-S2 west mouth, vertical      3               10
+N2-S2 body, horizontal          0               8
+N1-N2 west mouth, horizontal    8               14
+S2-S1 west mouth, horizontal    7               12
+N2-S2 east mouth, horizontal    10              18
+=============================== =============== ===============
+
+Every net of that database routed again from the start with the capacity cut (the probe
+above) ended without overflow, where 86c3c70 left 82 overflowing gcells::
+
+    667faf7   Total          3289921        563840           17.14%             0 /  0 /  0
+
+The commands of ``make route-margin`` on the 4_2 database of 667faf7 ended the first global
+route with the cut without overflow::
+
+    Total          3289921        557023           16.93%             0 /  0 /  0
+
+and stopped again in the incremental route after the repairs (GRT-0116). A scratch copy of
+that stage caught the error, saved the database and routed every net again from the start
+with the same cut: no overflow (``Total 3289921 559948 17.02% 0 / 0 / 0``). The post-repair
+design therefore fits with the cut, and the incremental router, which only reroutes the nets
+that the repairs touched around the routes already in place, is what stops.
+
+.. image:: gap_keepout_whole.png
+
+The picture is the detailed placement of the rebuild of a791b66 below, which is that of 667faf7:
+the gap holds no logic except at the gap between the macros of N2 and S2, and the register
+file and reciprocal sit in the west column beside channel A.
+
+Two other placements failed to route at all, with no capacity cut:
+
+* the same keep-out without the grid change: GRT-0116 in the incremental route after the
+  repairs (scratch run);
+* the keep-out to the halos only in the 150 um mouths, with the 20 um rows free further in
+  (f9d466a, from an empty build folder): GRT-0116 in the same place.
+
+Timing and a stale clock connection
+-----------------------------------
+
+Keeping the corrector out of the gap moved its cells between the parts north and south of the
+strips into the middles of channels A and B. The flow's figures on the scratch copy of 667faf7
+(func, slow and fast):
+
+=============================== =============== ===============
+Stage                           86c3c70         667faf7
+=============================== =============== ===============
+3_2_detail_place                +0.213          +0.262
+4_1_cts                         +0.139          -0.027
+5_1_global_route                -0.470          -1.340
+6_final                         -0.372          -0.828
+7_eco_after                     -0.100          -0.699
+7_1_useful_skew_after           +0.083          +0.007
+=============================== =============== ===============
+
+Those figures are not valid. The test-mode hold repair of the last stage met capture-mode hold
+(-0.547 to +0.045 ns) with 3.7 ns of delay cells on the sample FIFO's crossings, and the
+functional mode then missed their 4.8 ns bound by 1.553 ns (``scripts/mode_timing.tcl`` on that
+database). The ADC-domain tree arrived 2.5 ns before clk in capture because the ECO's alignment
+had read an infinite mean (``ADC-domain registers in test mode -inf ns before the clk
+registers``): nine bin_mapper registers had no clock arrival. The tree balancing of 4_1 had moved
+two clock leaves to a branch net that an earlier move of the same round had removed as idle,
+and a delay buffer on the corrector's gated clock later took the freed net. A script that
+compares each pin's net with that net's pin list found those 2 stale connections on 667faf7
+and none on the databases of 86c3c70 (4_1 and 7_2).
+
+Commit a791b66 looks the branch nets up by name, stops the ECO when a register has no clock
+arrival (seen to stop on the database above), and bounds the FIFO's crossings to their
+functional 4.8 ns in the test-mode hold repair.
+
+Rebuild of a791b66
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at a791b66, the keep-out over the whole gap with the
+grid change and the three fixes, from an empty build folder, has no stale connection at 4_2
+and reached these figures before it stopped::
+
+    3_2_detail_place: setup WNS 0.262 ns, TNS 0.00 ns, hold WNS -0.410 ns
+    4_2_test_hold: setup WNS 0.228 ns, TNS 0.00 ns, hold WNS 0.100 ns (scan_capture, slow and fast)
+    5_0_clock_balance: setup WNS -4.660 ns, TNS -134.87 ns, hold WNS -0.756 ns (func, slow and fast)
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: 5_1_global_route.tcl, 29 GRT-0116
+
+The commands of ``make route-margin`` on its 4_2 database passed: both global-route stages
+with the capacity cut ended without overflow (first route ``Total 3289921 558568 16.98%
+0 / 0 / 0``), so this layout has the margin that the cut asks for wherever the router may
+route every net, and the incremental route after the repairs is what stops, with the cut and
+without it, from one rebuild to the next.
+
+A scratch copy of the global-route stage that routes every net again when the incremental
+route overflows (not committed) took the same 5_0 database through: the full route ended
+without overflow (``Total 3316162 552528 16.66% 0 / 0 / 0``), but the routes that the repairs
+had been made against were gone, and setup at the estimate read -6.549 ns (TNS -109.38 ns)
+against -0.470 ns at 86c3c70. It was stopped in detailed routing. A second scratch copy with an
+incremental route between the setup and the hold repair stopped in that route (GRT-0116), so
+the 256 buffers of the setup repair alone (``RSZ-0040`` in the rebuild's log) are what the
+incremental router cannot fit.
+
+The keep-out over the whole gap therefore gives the margin, but it cannot be carried to
+sign-off until the repairs at global route leave the incremental router room, or until a
+full route after them keeps the timing. The floorplan went back to that of release 1.0
+(b01ef90), with the three fixes of a791b66, which change nothing on that layout up to the
+global route (``runs/clean_rebuild_b01ef90.rst``).
+
 Open
 ----
 
-* The grid without stacks in the gap's mouths removes the overflow of the first global route
-  with the capacity cut, which is the failure of 156cb78, and all but 11 overflowing gcells
-  after the repairs, 10 of them at the gap's west mouth on the readout multiplexer's and the
-  corrector's nets. It is the first change to carry to sign-off, together with a compact
-  placement of those two units, and only with a setup margin at global route that absorbs the
-  nanosecond that the route alone moves.
+* Routing margin of the layout that is built. The floorplan of release 1.0 leaves 82
+  overflowing gcells after the repairs when every net is routed again with the cut. The
+  keep-out over the whole gap with the grid change leaves none and passes the margin run, but
+  its own flow stops in the incremental route after the setup repair at global route. The
+  next steps are fewer repair buffers there, which needs the setup at the global-route
+  estimate closer to the routed figure, and a full route after the repairs that keeps the
+  timing.
 * The channels' east mouths: with the cut, routes out of channels A and B were pushed beyond
-  the core's 79 um east column into the pad ring. The corrector's spread over the core, whose
-  nets also fill the gaps between the macros, is the cause to work on; regions for it stopped
-  the global placer in this OpenROAD (``runs/unit_regions.rst``).
-* The margin run takes 35 to 60 minutes, because the first global route runs its 100 extra
+  the core's 79 um east column into the pad ring at 86c3c70 (48 gcells after the repairs). The
+  whole-gap keep-out removed them too.
+* The margin run takes 20 to 60 minutes, because the first global route runs its 100 extra
   iterations when it cannot remove the overflow. It is not part of ``make signoff``.
+* No flow check compares each pin's net with that net's pin list. The ECO's stop on an
+  unclocked register catches the case that was met, and the scratch comparison found none on
+  the release layout.

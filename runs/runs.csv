@@ -68,3 +68,14 @@ route_margin_probe,2026-12-26,43a5ac6,global_route,,,,93,,,,scratch: every net r
 route_margin_probe,2026-12-26,7b64dac,global_route,,,,11,,,,scratch: the same on the post-repair database of the grid without stacks in the gap's mouths; 11 overflowing gcells (10 at the gap's west mouth on the readout multiplexer's and corrector's nets)
 corrector_region,2026-12-26,5dd9f67,detail_place,,,,,,,,scratch: the corrector in one inclusive region south of the gap (59% of the free core); global placement diverged and reverted with overflow 0.245, the other cells pressed into the north; DPL-0017 in detailed placement
 release_1_0,2026-12-26,86c3c70,test_hold,0.083,0.00,0.060,0,0,706021,57.5,make signoff SIGNOFF_ARGS=--record and make handoff in a fresh clone from an empty build folder; sign-off OPEN with only the top_layer tool row; every own check passes; BIST names each of the nine banks; 14 hand-off views; databases byte for byte those of 43a5ac6
+gap_keepout_whole_fillers_cts,2026-12-26,667faf7,detail_place,-0.886,-4.78,-0.410,,,,,scratch: keep-out over the whole gap with its fillers kept until the tree stage as before; the first legalization moved a cell 581 um (235 um at 86c3c70) and the buffered paths lost 1.8 ns; stopped
+gap_keepout_whole_density,2026-12-26,667faf7,detail_place,-0.170,-0.47,-0.447,,,,,scratch: the same with PLACE_DENSITY 0.55; stopped with the run above because the legalization was the same
+gap_keepout_whole_stacks,2026-12-26,667faf7,global_route,,,,,,,,scratch: keep-out over the whole gap without the grid change; the incremental route after the repairs stopped with GRT-0116 with no capacity cut
+gap_keepout_whole,2026-12-26,667faf7,test_hold,0.008,0.00,0.045,0,,,,scratch seeded with stage databases of identical inputs: 5_1 -1.340; 6_final -0.828; 7_eco -0.699; 7_1 +0.007; figures not valid: the tree balancing of 4_1 had left two clock leaves on a freed net (nine bin_mapper registers unclocked); the test-mode hold repair then broke the functional FIFO crossing bound by 1.553 ns (func slow)
+route_margin_probe,2026-12-26,667faf7,global_route,,,,0,,,,scratch: every net routed again with the capacity cut on the post-repair 5_1 database of the run above; no overflow (82 gcells at 86c3c70)
+route_margin,2026-12-26,667faf7,global_route,,,,0,,,,route-margin commands on the 4_2 database of 667faf7: first global route with the cut ended without overflow; the incremental route after the repairs stopped with GRT-0116; every net of that database routed again from the start with the cut: no overflow
+gap_mouths,2026-12-26,f9d466a,global_route,,,,,,,,make signoff from an empty build folder: keep-out to the halos only in the 150 um mouths of the gap; the incremental route after the repairs stopped with GRT-0116 with no capacity cut; run stopped
+clean_rebuild,2026-12-26,a791b66,global_route,,,,,,,,make signoff from an empty build folder: keep-out over the whole gap with the grid change and the clock-balance fix; no stale connection at 4_2 (setup +0.228); the incremental route after the repairs stopped with GRT-0116 with no capacity cut
+route_margin,2026-12-26,a791b66,global_route,,,,0,,,,route-margin commands on the 4_2 database of the rebuild above: both global-route stages with the capacity cut ended without overflow (PASS)
+full_reroute_fallback,2026-12-26,a791b66,global_route,-6.549,-109.38,-0.743,0,,,,scratch: the global-route stage with a full route after an overflowing incremental route (not committed) on the 5_0 database above; no overflow; setup lost to the new routes; stopped in detailed routing
+split_incremental,2026-12-26,a791b66,global_route,,,,,,,,scratch: the global-route stage with an incremental route between the setup and the hold repair (not committed) on the 5_0 database of the rebuild of a791b66; that route stopped with GRT-0116 after the setup repair alone
