@@ -1,0 +1,81 @@
+Clean rebuild of b01ef90
+========================
+
+``make signoff SIGNOFF_ARGS=--record`` ran at commit b01ef90 in a fresh clone with an empty
+build folder: every stage from synthesis to the GDS, then the sign-off command. This record was
+committed while sign-off was still running its DRC and LVS, so its verdict and the own checks
+that follow it are not in it. Later commits change documents and records only.
+
+.. image:: release_1_0.png
+
+The picture drawn from this run's final database is byte for byte ``release_1_0.png``.
+
+What changed since release 1.0
+------------------------------
+
+Commit b01ef90 is release 1.0 (86c3c70) with three fixes of the flow, found on the rebuilds of
+the routing-margin work (``routing_margin.rst``):
+
+* The late-leaf moves of the clock-tree balancing look their branch nets up by name, so that a
+  leaf is never connected to a net that an earlier move of the same round removed as idle.
+* The routed ECO stops when a clk or ADC-domain register has no clock arrival, instead of
+  aligning the test-mode tree to an infinite mean. It was seen to stop on the database of
+  667faf7, which had nine such registers::
+
+      Error: 7_eco.tcl, 125 7_eco: a clk or ADC-domain register has no clock arrival
+
+* The test-mode hold repair bounds the crossings between the ADC-domain tree and the clk tree
+  to their functional 4.8 ns, which its capture-mode timing does not see otherwise (225
+  registers on the ADC-domain tree in this run).
+
+None of them changes this layout. Every stage database, from ``2_1_floorplan.odb`` to
+``7_2_test_hold.odb``, and the final DEF are byte for byte those of the release run, and the
+test-mode hold repair made the same 7 changes under the new bound. The GDS has the same size and
+the same 14,530,746 records, and only the 313 date fields of its library and structure headers
+differ::
+
+    5_1_global_route: setup WNS -0.470 ns, TNS -2.52 ns, hold WNS -0.022 ns (func, slow and fast)
+    6_final: setup WNS -0.372 ns, TNS -1.31 ns, hold WNS -0.091 ns (func, slow and fast)
+    7_eco_after: setup WNS -0.100 ns, TNS -0.10 ns, hold WNS 0.052 ns (func, slow and fast)
+    7_1_useful_skew_after: setup WNS 0.083 ns, TNS 0.00 ns, hold WNS 0.048 ns (func, slow and fast)
+    7_2_test_hold_after: setup WNS 0.083 ns, TNS 0.00 ns, hold WNS 0.060 ns (scan_capture, slow and fast)
+
+Sign-off
+--------
+
+The flow took 2 hours 38 minutes from synthesis to the GDS, with other runs sharing the
+machine. Sign-off started at 01:31 and had written these rows at 02:29, 57 minutes in::
+
+    PASS  bench        15 of 15 items passed, 105 s
+    PASS  coverage     3 of 3 items passed, 637 s
+    PASS  slack        78 of 78 items passed, 1447 s
+    OPEN  routing      5 of 6 items passed, 1930 s
+            fail top_layer: 58 nets above Metal5: adc_clk on TopMetal2 at 105.000 1930.000 um, ...
+    PASS  gatesim      20 of 20 items passed, 1957 s
+    PASS  clocks       38 of 38 items passed, 2158 s
+    PASS  mutants      2 of 2 items passed, 2407 s
+
+with design, size, structure, equiv, crossings, placement, antenna, macros, power, grid,
+parasitics, electrical, corners, ir, constrained, exceptions, sdc and rtl passing as well (24
+rows), and lock, rebuilt and frozen not applicable in the clone. The ``top_layer`` row is the
+command's fault that ``signoff/pending`` lists. DRC, LVS and the goals had not ended.
+
+Worst paths at sign-off
+-----------------------
+
+The layout is that of release 1.0, so the worst paths are those of ``clean_rebuild_43a5ac6.rst``,
+whose section of that name shows them with the next step on each. Setup is +0.083 ns on the ln
+table's decode (``mantissa[26]`` to ``quarter_held[96]``) in ``func``, ``bist`` and
+``scan_capture``. Hold is +0.060 ns on a scan link from ``product_part[2][16]`` into
+``quarter_held[203]`` in every mode. Shift setup is +0.487 ns from the ``irq`` register
+through its 4 mA pad.
+
+Not run
+-------
+
+The end of sign-off (DRC, LVS, goals) and the own checks, which were still to run when this
+record was committed; ``make handoff`` at this commit (the views of release 1.0 come from the same layout), the
+kit's extra-rule decks (run on this layout for ``release_1_0.rst``), ``make route-margin`` on
+this layout (its global route is that of the margin runs of 43a5ac6 in ``routing_margin.rst``),
+the stricter antenna deck of the flow notes, and the reference documents' rare-node and
+transition-probability analysis.

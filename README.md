@@ -6,7 +6,7 @@ Darlingtonia-HIST is an ion-counting histogrammer for orthogonal time-of-flight 
 
 In the picture the nine SRAMs are grey, and the standard cells are coloured by unit: the input side blue, the bank update logic in the channels green, the readout multiplexer orange, the dead-time corrector red, the reciprocal olive, the serializer purple, the SPI port, register file and sequencer brown, the TAP, BIST and test control pink, and the clock-tree and repair buffers dark grey.
 
-The design is **not signed off**. Sign-off ends OPEN with one item open, which is a fault of the command (below), and the kit's extra-rule DRC decks are left out of sign-off as at a release. The figures below come from the release run, `runs/release_1_0.rst`: `make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran at commit 86c3c70 in a fresh clone with an empty build folder, through every stage from synthesis to the GDS, the sign-off command, every own check and the hand-off views. Later commits change documents, records and the picture script (`scripts/layout_image.py`), which no build step reads. RTL freeze is at commit e93dd41, and later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Sign-off ends OPEN with one item open, which is a fault of the command (below), and the kit's extra-rule DRC decks are left out of sign-off as at a release. The figures below come from the release run, `runs/release_1_0.rst`: `make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran at commit 86c3c70 in a fresh clone with an empty build folder, through every stage from synthesis to the GDS, the sign-off command, every own check and the hand-off views. Commit b01ef90 adds three fixes of the flow (the clock-tree balancing looks its branch nets up by name, the routed ECO stops on a register without a clock arrival, and the test-mode hold repair keeps the sample FIFO's crossings within their functional bound), and commits after it change documents and records only. A rebuild at b01ef90 from an empty build folder wrote every stage database and the final DEF byte for byte as the release run, and a GDS that differs only in its 313 date fields (`runs/clean_rebuild_b01ef90.rst`). Its sign-off had passed 24 rows, with only the `top_layer` row of routing open, when this commit was made, and its DRC, LVS and own checks had not finished, so the figures stay those of the release run. RTL freeze is at commit e93dd41, and later RTL changes need a reason from a report, a review or a failing test.
 
 The outline follows from 53% utilization of the frozen RTL's synthesized netlist (465,473 um2 of standard cells and 2,377,506 um2 of macros): core 1,700 x 3,160 um, die 2,400 x 3,860 um, or 9,264,000 um2 (`doc/specification.rst`, Pads and floorplan). The limits hold it as the goal `die_area_um2` (at most 9,264,000), which sign-off passes.
 
@@ -61,7 +61,7 @@ Closed: the specification (`doc/specification.rst`), the interface (`doc/interfa
 
 Open:
 
-- Routing margin at the mouths (`runs/routing_margin.rst`). With one routable track less per layer over the gaps and mouths, global routing of this layout overflows at the west mouth of the gap between N2 and S2 and beyond the core's 79 um east column at the east mouths of channels A and B. A grid without via stacks in the gap's mouths removes the overflow of the first route but leaves 11 overflowing gcells after the timing repairs, 10 of them at the gap's west mouth on the readout multiplexer's and the corrector's nets, and it cost a nanosecond of setup at global route. A 120 um gap stopped its own rebuild at global route. A placement region that kept the corrector south of the gap fenced every other cell out and stopped detailed placement. The cause is the corrector's spread over the core, which the layout picture shows; a compact corrector needs another means than regions in this OpenROAD.
+- Routing margin at the mouths (`runs/routing_margin.rst`). With one routable track less per layer over the gaps and mouths, this layout's post-repair global route overflows in 82 gcells, most at the west mouth of the gap between N2 and S2 and beyond the core's 79 um east column. The cause is logic in the gap: the keep-out stops 20 um short of each strip, and the placer puts about 770 cells of the corrector, the readout multiplexer, the SPI slave and the register file there, whose wires take the west mouth's last tracks, together with the grid's via stacks in the mouth. A keep-out over the whole gap with no stacks in its mouths leaves no overflow with the cut and passes the margin run, but its own flow stopped in the incremental route after the setup repair at global route, so the layout keeps the floorplan of release 1.0. A keep-out of the mouths alone stopped in the same place. The next steps are fewer repair buffers at global route and a full route after the repairs that keeps the timing.
 - The kit's extra-rule DRC decks. Sign-off leaves them out over 10,000 cells, as at a release (`[decks] extra_rules = false`, printed on every run). In a run of their own on this layout, from an uncommitted copy of the configuration, decks 1, 2, 3 and 5 found nothing, while the maximal-rule and latch-up decks had no result after about 145 minutes and were stopped, as on earlier layouts (`runs/release_1_0.rst`).
 - Mutants. Sign-off's mutation check passes (26 of 30, and 18 of 20 in the control logic), and six survivors remain. None of them changes a pin: two change only clock gating, two guard conditions that cannot occur, one loses the reset of a TAP shift bit that is always loaded before use, and one lets a held clear write through to a macro that BIST overwrites. `doc/specification.rst` (Verification) names each with the check that now covers it. The internal checks of `make test-internal` catch the three that can occur, but sign-off's mutation check sees only the pins and cannot count them.
 - The test-mode repair before routing (`4_2_test_hold`) still repairs setup with the scan enable free. With the enable held there, a scratch run's setup at the global-route estimate went from -0.470 to -1.516 ns, which has not been diagnosed. Every setup figure that the flow reports in the test modes is taken with the enable held, as sign-off times them.
