@@ -43,8 +43,8 @@ differ::
 Sign-off
 --------
 
-The flow took 2 hours 38 minutes from synthesis to the GDS, with other runs sharing the
-machine. Sign-off started at 01:31 and had written these rows at 02:29, 57 minutes in::
+The flow took 2 hours 43 minutes from synthesis to the GDS, with other runs sharing the
+machine. Sign-off started at 01:36 and had written these rows at 02:29, 53 minutes in::
 
     PASS  bench        15 of 15 items passed, 105 s
     PASS  coverage     3 of 3 items passed, 637 s
