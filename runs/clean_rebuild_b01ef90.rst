@@ -3,7 +3,7 @@ Clean rebuild of b01ef90
 
 ``make signoff SIGNOFF_ARGS=--record`` ran at commit b01ef90 in a fresh clone with an empty
 build folder: every stage from synthesis to the GDS, then the sign-off command. This record was
-committed while sign-off was still running its DRC and LVS, so its verdict and the own checks
+committed while sign-off was still running its LVS, so its verdict and the own checks
 that follow it are not in it. Later commits change documents and records only.
 
 .. image:: release_1_0.png
@@ -54,11 +54,13 @@ machine. Sign-off started at 01:36 and had written these rows at 02:29, 53 minut
     PASS  gatesim      20 of 20 items passed, 1957 s
     PASS  clocks       38 of 38 items passed, 2158 s
     PASS  mutants      2 of 2 items passed, 2407 s
+    PASS  drc          3 of 3 items passed, 3516 s
 
 with design, size, structure, equiv, crossings, placement, antenna, macros, power, grid,
 parasitics, electrical, corners, ir, constrained, exceptions, sdc and rtl passing as well (24
-rows), and lock, rebuilt and frozen not applicable in the clone. The ``top_layer`` row is the
-command's fault that ``signoff/pending`` lists. DRC, LVS and the goals had not ended.
+rows, 25 with DRC at 02:35), and lock, rebuilt and frozen not applicable in the clone. The
+``top_layer`` row is the command's fault that ``signoff/pending`` lists. LVS and the goals had
+not ended when this record was last updated at 02:42.
 
 Worst paths at sign-off
 -----------------------
@@ -73,7 +75,7 @@ through its 4 mA pad.
 Not run
 -------
 
-The end of sign-off (DRC, LVS, goals) and the own checks, which were still to run when this
+The end of sign-off (LVS, goals) and the own checks, which were still to run when this
 record was committed; ``make handoff`` at this commit (the views of release 1.0 come from the same layout), the
 kit's extra-rule decks (run on this layout for ``release_1_0.rst``), ``make route-margin`` on
 this layout (its global route is that of the margin runs of 43a5ac6 in ``routing_margin.rst``),
