@@ -3,8 +3,8 @@ Clean rebuild of b01ef90
 
 ``make signoff SIGNOFF_ARGS=--record`` ran at commit b01ef90 in a fresh clone with an empty
 build folder: every stage from synthesis to the GDS, then the sign-off command. This record was
-committed while sign-off was still running its LVS, so its verdict and the own checks
-that follow it are not in it. Later commits change documents and records only.
+committed after sign-off's verdict and before the own checks that follow it had ended, so their
+results are not in it. Later commits change documents and records only.
 
 .. image:: release_1_0.png
 
@@ -44,7 +44,7 @@ Sign-off
 --------
 
 The flow took 2 hours 43 minutes from synthesis to the GDS, with other runs sharing the
-machine. Sign-off started at 01:36 and had written these rows at 02:29, 53 minutes in::
+machine. Sign-off started at 01:36 and ended at 02:42, 66 minutes later, with the verdict of release 1.0::
 
     PASS  bench        15 of 15 items passed, 105 s
     PASS  coverage     3 of 3 items passed, 637 s
@@ -55,12 +55,15 @@ machine. Sign-off started at 01:36 and had written these rows at 02:29, 53 minut
     PASS  clocks       38 of 38 items passed, 2158 s
     PASS  mutants      2 of 2 items passed, 2407 s
     PASS  drc          3 of 3 items passed, 3516 s
+    PASS  lvs          22 of 22 items passed, 3962 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_workload_start_ns=89045 bench_workload_end_ns=6.489e+05 bench_accepted_msps=400 bench_readout_cycles_per_bin=4 bench_eoa_latency_cycles=30 synth_cells=34127 die_area_um2=9.264e+06 core_area_um2=5.3632e+06 cell_area_um2=7.0602e+05 wire_length_um=3.7822e+06 power_mw=44.933 period_ns=9.708 setup_slack_ns=0.083273 hold_slack_ns=0.059796 timed_endpoints=26150 exceptions=20 excepted_endpoints=14746 max_delays_ns=21.8 multicycles=1
+    SIGNOFF OPEN darlingtonia (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 with design, size, structure, equiv, crossings, placement, antenna, macros, power, grid,
-parasitics, electrical, corners, ir, constrained, exceptions, sdc and rtl passing as well (24
-rows, 25 with DRC at 02:35), and lock, rebuilt and frozen not applicable in the clone. The
-``top_layer`` row is the command's fault that ``signoff/pending`` lists. LVS and the goals had
-not ended when this record was last updated at 02:42.
+parasitics, electrical, corners, ir, constrained, exceptions, sdc and rtl passing as well (27
+passed rows in all), and lock, rebuilt and frozen not applicable in the clone. The ``top_layer``
+row is the command's fault that ``signoff/pending`` lists.
 
 Worst paths at sign-off
 -----------------------
@@ -75,8 +78,7 @@ through its 4 mA pad.
 Not run
 -------
 
-The end of sign-off (LVS, goals) and the own checks, which were still to run when this
-record was committed; ``make handoff`` at this commit (the views of release 1.0 come from the same layout), the
+The own checks, which were still running when this record was committed; ``make handoff`` at this commit (the views of release 1.0 come from the same layout), the
 kit's extra-rule decks (run on this layout for ``release_1_0.rst``), ``make route-margin`` on
 this layout (its global route is that of the margin runs of 43a5ac6 in ``routing_margin.rst``),
 the stricter antenna deck of the flow notes, and the reference documents' rare-node and

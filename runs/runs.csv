@@ -79,4 +79,4 @@ clean_rebuild,2026-12-26,a791b66,global_route,,,,,,,,make signoff from an empty 
 route_margin,2026-12-26,a791b66,global_route,,,,0,,,,route-margin commands on the 4_2 database of the rebuild above: both global-route stages with the capacity cut ended without overflow (PASS)
 full_reroute_fallback,2026-12-26,a791b66,global_route,-6.549,-109.38,-0.743,0,,,,scratch: the global-route stage with a full route after an overflowing incremental route (not committed) on the 5_0 database above; no overflow; setup lost to the new routes; stopped in detailed routing
 split_incremental,2026-12-26,a791b66,global_route,,,,,,,,scratch: the global-route stage with an incremental route between the setup and the hold repair (not committed) on the 5_0 database of the rebuild of a791b66; that route stopped with GRT-0116 after the setup repair alone
-clean_rebuild,2026-12-26,b01ef90,test_hold,0.083,0.00,0.060,0,0,706021,57.5,make signoff SIGNOFF_ARGS=--record from an empty build folder: release 1.0 with the three flow fixes; every stage database and the DEF byte for byte those of 86c3c70; sign-off had passed 25 rows with only the top_layer tool row open when recorded; LVS and the own checks still running
+clean_rebuild,2026-12-26,b01ef90,test_hold,0.083,0.00,0.060,0,0,706021,57.5,make signoff SIGNOFF_ARGS=--record from an empty build folder: release 1.0 with the three flow fixes; every stage database and the DEF byte for byte those of 86c3c70; sign-off OPEN with 27 passed and only the top_layer tool row open; own checks still running when recorded

@@ -6,7 +6,7 @@ Darlingtonia-HIST is an ion-counting histogrammer for orthogonal time-of-flight 
 
 In the picture the nine SRAMs are grey, and the standard cells are coloured by unit: the input side blue, the bank update logic in the channels green, the readout multiplexer orange, the dead-time corrector red, the reciprocal olive, the serializer purple, the SPI port, register file and sequencer brown, the TAP, BIST and test control pink, and the clock-tree and repair buffers dark grey.
 
-The design is **not signed off**. Sign-off ends OPEN with one item open, which is a fault of the command (below), and the kit's extra-rule DRC decks are left out of sign-off as at a release. The figures below come from the release run, `runs/release_1_0.rst`: `make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran at commit 86c3c70 in a fresh clone with an empty build folder, through every stage from synthesis to the GDS, the sign-off command, every own check and the hand-off views. Commit b01ef90 adds three fixes of the flow (the clock-tree balancing looks its branch nets up by name, the routed ECO stops on a register without a clock arrival, and the test-mode hold repair keeps the sample FIFO's crossings within their functional bound), and commits after it change documents and records only. A rebuild at b01ef90 from an empty build folder wrote every stage database and the final DEF byte for byte as the release run, and a GDS that differs only in its 313 date fields (`runs/clean_rebuild_b01ef90.rst`). Its sign-off had passed 25 rows including DRC, with only the `top_layer` row of routing open, when this commit was made, and its LVS and own checks had not finished, so the figures stay those of the release run. RTL freeze is at commit e93dd41, and later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Sign-off ends OPEN with one item open, which is a fault of the command (below), and the kit's extra-rule DRC decks are left out of sign-off as at a release. The figures below come from the release run, `runs/release_1_0.rst`: `make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran at commit 86c3c70 in a fresh clone with an empty build folder, through every stage from synthesis to the GDS, the sign-off command, every own check and the hand-off views. Commit b01ef90 adds three fixes of the flow (the clock-tree balancing looks its branch nets up by name, the routed ECO stops on a register without a clock arrival, and the test-mode hold repair keeps the sample FIFO's crossings within their functional bound), and commits after it change documents and records only. A rebuild at b01ef90 from an empty build folder wrote every stage database and the final DEF byte for byte as the release run, and a GDS that differs only in its 313 date fields (`runs/clean_rebuild_b01ef90.rst`). Its sign-off ended with the release's verdict, OPEN with 27 rows passed and only the `top_layer` row of routing open, and its own checks had not finished when this commit was made, so the figures stay those of the release run. RTL freeze is at commit e93dd41, and later RTL changes need a reason from a report, a review or a failing test.
 
 The outline follows from 53% utilization of the frozen RTL's synthesized netlist (465,473 um2 of standard cells and 2,377,506 um2 of macros): core 1,700 x 3,160 um, die 2,400 x 3,860 um, or 9,264,000 um2 (`doc/specification.rst`, Pads and floorplan). The limits hold it as the goal `die_area_um2` (at most 9,264,000), which sign-off passes.
 
