@@ -241,7 +241,7 @@ Samples, arrivals and bins
 Each rising edge of ``adc_clk`` captures one word of four samples and the push marker, the word that the ADC launched on the rising edge before. The core reads the words in order, and a cycle in which the FIFO is empty contributes no sample. The rules below are those of the reference model (``model/histogram.py``).
 
 1. Baseline: ``v = max(sample - BASELINE, 0)``.
-2. Arrival: sample ``i`` of the stream is an arrival when ``v(i) > THRESHOLD``, ``v(i) > v(i-1)`` and ``v(i) >= v(i+1)``. The neighbours of lanes 0 and 3 are taken from the previous and next words. A plateau therefore gives one arrival, on its first sample.
+2. Arrival: sample ``i`` of the stream is an arrival when ``v(i) > THRESHOLD``, ``v(i) > v(i+1)`` and the last change of value up to sample ``i`` was a rise (the nearest ``j <= i`` with ``v(j) != v(j-1)`` has ``v(j) > v(j-1)``). The neighbours of lanes 0 and 3 are taken from the previous and next words, and the trend is carried across words, FIFO-empty cycles and records. After a reset the stream starts as if preceded by a 0 with no rise. A plateau that a rise reaches and a fall leaves therefore gives one arrival, on its last sample, and a flat step on a rising edge gives none.
 3. Push: a word with ``push_in`` = 1 whose previous word had ``push_in`` = 0. Lane 0 of that word is sample index 0 of the record.
 4. Bin: with ``j`` the sample index within the record (saturating at 2^18 - 1), an arrival with ``j`` < START_DELAY drops, otherwise its bin is ``(j - START_DELAY) >> BIN_WIDTH``, and a bin at or above the number of bins (1,024 times the number of banks) drops.
 5. Merge: arrivals of one word in one bin give one count. Within a record, an arrival whose bin is not above the highest bin already counted in that record drops. Each bin therefore gets at most one count a record, and no count exceeds P.

@@ -66,14 +66,18 @@ def subtract_baseline(sample, baseline):
 def find_arrivals(words, baseline, threshold):
     """Return one 4-bit arrival mask a word.
 
-    The neighbour before the first word is 0. The last word of the list has no
-    successor, so its lane 3 is judged against a zero sample; callers end a
-    stream with quiet words.
+    A sample is an arrival when it exceeds the threshold, the next sample is
+    lower, and the last change of value up to it was a rise. A plateau
+    therefore counts once, on its last sample, and a flat step on a rising edge
+    does not count. The stream starts after reset as if preceded by 0 with no
+    rise. The last word of the list has no successor, so its lane 3 is judged
+    against a zero sample; callers end a stream with quiet words.
     """
     values = []
     for value in words:
         values.extend(subtract_baseline(sample, baseline) for sample in lanes(value))
     masks = []
+    rising = False
     for index in range(len(words)):
         mask = 0
         for lane in range(LANES):
@@ -81,7 +85,9 @@ def find_arrivals(words, baseline, threshold):
             current = values[position]
             previous = values[position - 1] if position > 0 else 0
             following = values[position + 1] if position + 1 < len(values) else 0
-            if current > threshold and current > previous and current >= following:
+            if current != previous:
+                rising = current > previous
+            if current > threshold and rising and current > following:
                 mask |= 1 << lane
         masks.append(mask)
     return masks

@@ -20,9 +20,11 @@ module front_end (
   logic            held_push;
   logic            last_push;
   logic [5:0]      previous;
+  logic            previous_rising;
   logic [5:0]      next_first;
   logic [3:0][5:0] left;
   logic [3:0][5:0] right;
+  logic [3:0]      rising;
   logic [3:0]      peak;
 
   // Subtract the baseline, clamping at zero
@@ -38,12 +40,14 @@ module front_end (
       held_push <= 1'b0;
       last_push <= 1'b0;
       previous <= 6'd0;
+      previous_rising <= 1'b0;
     end else if (fifo_valid) begin
       held_full <= 1'b1;
       held_push <= fifo_word[24] & ~last_push;
       last_push <= fifo_word[24];
       if (held_full) begin
         previous <= held[3];
+        previous_rising <= rising[3];
       end
     end
   end
@@ -59,8 +63,19 @@ module front_end (
   assign left = {held[2], held[1], held[0], previous};
   assign right = {next_first, held[3], held[2], held[1]};
 
+  // Track whether the last change of value was a rise
+  // A flat run keeps the trend before it, so a step on a rising edge is no
+  // peak. The peak of a plateau is its last sample, where the value falls.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rising
+    if (lane == 0) begin : g_first
+      assign rising[lane] = (held[lane] > left[lane]) | ((held[lane] == left[lane]) & previous_rising);
+    end else begin : g_next
+      assign rising[lane] = (held[lane] > left[lane]) | ((held[lane] == left[lane]) & rising[lane-1]);
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_peak
-    assign peak[lane] = (held[lane] > threshold) & (held[lane] > left[lane]) & (held[lane] >= right[lane]);
+    assign peak[lane] = (held[lane] > threshold) & rising[lane] & (held[lane] > right[lane]);
   end
 
   always_ff @(posedge clk or negedge reset_n) begin

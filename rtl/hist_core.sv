@@ -76,6 +76,7 @@ module hist_core #(
   logic        flush;
   logic        sequencer_idle;
   logic        readout_finished;
+  logic        last_word_pending;
 
   // Sample path
   logic [7:0]  entry_write;
@@ -357,7 +358,8 @@ module hist_core #(
     .ro_data_functional (ro_data_functional),
     .ro_valid           (ro_valid),
     .ro_last            (ro_last),
-    .readout_finished   (readout_finished)
+    .readout_finished   (readout_finished),
+    .last_word_pending  (last_word_pending)
   );
 
   // Registers and sequencing
@@ -413,29 +415,30 @@ module hist_core #(
   sequencer #(
     .NUM_BANKS (NUM_BANKS)
   ) u_sequencer (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .start_request    (start_request),
-    .abort_request    (abort_request),
-    .recip_busy       (recip_busy),
-    .bist_running     (bist_running),
-    .eoa_marker       (eoa_marker),
-    .readout_finished (readout_finished),
-    .state            (state),
-    .locked           (locked),
-    .start_accepted   (start_accepted),
-    .start_refused    (start_refused),
-    .readout_done     (readout_done),
-    .clear_valid      (clear_valid),
-    .clear_row        (clear_row),
-    .accumulate       (accumulate),
-    .readout_active   (readout_active),
-    .readout_valid    (readout_valid),
-    .readout_bank     (readout_bank),
-    .readout_row      (readout_row),
-    .readout_last     (readout_last),
-    .flush            (flush),
-    .sequencer_idle   (sequencer_idle)
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .start_request     (start_request),
+    .abort_request     (abort_request),
+    .recip_busy        (recip_busy),
+    .bist_running      (bist_running),
+    .eoa_marker        (eoa_marker),
+    .readout_finished  (readout_finished),
+    .last_word_pending (last_word_pending),
+    .state             (state),
+    .locked            (locked),
+    .start_accepted    (start_accepted),
+    .start_refused     (start_refused),
+    .readout_done      (readout_done),
+    .clear_valid       (clear_valid),
+    .clear_row         (clear_row),
+    .accumulate        (accumulate),
+    .readout_active    (readout_active),
+    .readout_valid     (readout_valid),
+    .readout_bank      (readout_bank),
+    .readout_row       (readout_row),
+    .readout_last      (readout_last),
+    .flush             (flush),
+    .sequencer_idle    (sequencer_idle)
   );
 
   // Test access and memory BIST

@@ -14,7 +14,8 @@ module readout_serializer (
   output logic [15:0] ro_data_functional,
   output logic        ro_valid,
   output logic        ro_last,
-  output logic        readout_finished
+  output logic        readout_finished,
+  output logic        last_word_pending
 );
 
   logic        data_clock;
@@ -114,6 +115,9 @@ module readout_serializer (
       end
     end
   end
+
+  // Flag the last word from its lower half pending until the readout finishes
+  assign last_word_pending = (lower_pending & buffer_last) | ro_last | readout_finished;
 
   // Out of reset ro_clk toggles on every edge, so a cycle without a toggle
   // is a reset and is skipped

@@ -12,6 +12,7 @@ module sequencer #(
   input  logic       bist_running,
   input  logic       eoa_marker,
   input  logic       readout_finished,
+  input  logic       last_word_pending,
 
   output logic [1:0] state,
   output logic       locked,
@@ -52,7 +53,9 @@ module sequencer #(
 
   // Decide requests
   assign start_accept = start_request & ~abort_request & (state == STATE_IDLE) & ~bist_running & ~recip_busy;
-  assign abort_accept = abort_request & (state != STATE_IDLE);
+  // Ignore an ABORT once the last word cannot be withdrawn, so that a sent
+  // ro_last is always followed by the end of the readout
+  assign abort_accept = abort_request & (state != STATE_IDLE) & ~last_word_pending;
 
   // A BIST start in the cycle in which START is accepted is refused.
   assign sequencer_idle = (state == STATE_IDLE) & ~start_accept;

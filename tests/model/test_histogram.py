@@ -30,15 +30,28 @@ def test_threshold_is_strict():
     assert find_arrivals([word([0, 8, 0, 0])], 0, 7) == [0b0010]
 
 
-def test_plateau_gives_first_sample():
+def test_plateau_gives_last_sample():
     print("plateau")
-    assert find_arrivals([word([0, 5, 5, 0])], 0, 0) == [0b0010]
-    assert find_arrivals([word([3, 2, 9, 9]), word([9, 1, 0, 0])], 0, 0) == [0b0101, 0]
+    assert find_arrivals([word([0, 5, 5, 0])], 0, 0) == [0b0100]
+    assert find_arrivals([word([3, 2, 9, 9]), word([9, 1, 0, 0])], 0, 0) == [0b0001, 0b0001]
+
+
+def test_step_on_rising_edge_is_no_peak():
+    print("rising step")
+    assert find_arrivals([word([0, 20, 20, 40]), QUIET], 0, 0) == [0b1000, 0]
+    assert find_arrivals([word([0, 4, 4, 4]), word([4, 4, 4, 4]), word([4, 8, 0, 0])], 0, 0) == [0, 0, 0b0010]
+    assert find_arrivals([word([0, 0, 0, 7]), word([7, 9, 0, 0])], 0, 0) == [0, 0b0010]
+
+
+def test_plateau_after_fall_is_no_peak():
+    print("falling step")
+    assert find_arrivals([word([0, 9, 5, 5]), word([3, 0, 0, 0])], 0, 0) == [0b0010, 0]
+    assert find_arrivals([word([0, 9, 9, 5]), word([5, 5, 6, 0])], 0, 0) == [0b0100, 0b0100]
 
 
 def test_neighbours_across_words():
     print("lane 3 and lane 0 neighbours")
-    assert find_arrivals([word([0, 0, 0, 9]), word([9, 0, 0, 0])], 0, 0) == [0b1000, 0]
+    assert find_arrivals([word([0, 0, 0, 9]), word([9, 0, 0, 0])], 0, 0) == [0, 0b0001]
     assert find_arrivals([word([0, 0, 0, 9]), word([10, 0, 0, 0])], 0, 0) == [0, 0b0001]
     assert find_arrivals([word([5, 0, 0, 0])], 0, 0) == [0b0001]
     assert find_arrivals([word([0, 0, 0, 6]), word([4, 0, 0, 0])], 0, 0) == [0b1000, 0]
