@@ -160,7 +160,7 @@ module sequencer #(
     end else begin
       start_accepted <= start_accept;
       start_refused <= start_request & ~start_accept;
-      readout_done <= (state == STATE_READOUT) & readout_finished & ~abort_accept;
+      readout_done <= (state == STATE_READOUT) & readout_finished;
       flush <= abort_accept;
     end
   end
