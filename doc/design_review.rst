@@ -15,12 +15,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - 1
      - Banks are never cleared. After power-up (gate simulation starts macros at all ones or at random) or an ``rst_n`` in mid-readout, bins hold old words, so n exceeds P and the correction leaves its range. An asynchronous reset can also cut a write short.
      - serious
-     - After every ``rst_n`` release and at every START or ABORT the sequencer clears all banks in parallel through port B (1,024 cycles) with a status bit, and accumulation waits for it.
+     - After every ``rst_n`` release, at every START, and at every ABORT while clearing, accumulating or in readout, the sequencer clears all banks in parallel through port B (1,024 cycles) with a status bit, and accumulation waits for it.
      - ``test=replay`` from all-ones memory and sign-off ``gatesim`` (every run from three random starts and all ones); ``test=resets``: ``rst_n`` in mid-readout, then a clean spectrum
    * - 2
      - n <= P is not guaranteed. Arrivals before the first push, a record begun during readout, P rewritten mid-accumulation, P = 0 and the end-of-accumulation marker's own word all give n > P or a divide by zero.
      - serious
-     - Records count only from the first push after the clear. The configuration is locked from START until the readout ends, and writes are refused and flagged. P = 0 is refused. The mapper drops the marker's word and all after it. Every n >= P saturates.
+     - Records count only from the first push after the clear. The configuration is locked from START until the readout ends or an ABORT, and writes are refused and flagged. P = 0 is refused. The mapper drops the marker's word and all after it. Every n >= P saturates.
      - ``test=bins``: arrivals before the first push, an arrival in the marker's word, P = 1 with n = P, locked writes during accumulation and readout; ``test=registers``: P = 0 refused, the lock from START
    * - 3
      - Forming n x (1/P) first cancels in 1 - x (P = 100,000, n = 99,999 gives 8% low), and a table indexed by x cannot cover its last segment.

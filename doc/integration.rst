@@ -196,7 +196,7 @@ The budgets below are given at the pins, against the named clock at its own pin.
 
 The FPGA samples the readout bus on the rising edge of ``ro_clk``. The words change only on the ``clk`` edge on which ``ro_clk`` falls, so at the pins they are valid at least 8 ns before the rising edge and change again only around the next falling edge. Of the 9.708 ns from a falling to the next rising ``ro_clk`` edge, 1.4 ns remain after uncertainty for the skew between data and ``ro_clk`` through their pads. The timer also launches the readout registers on the edge where ``ro_clk`` rises and would check a zero-cycle hold there, so the SDC moves that hold check one ``clk`` period on, and the testbench asserts that the ports change only when ``ro_clk`` falls. Sign-off holds the clock arrival at every port register, the ``ro_clk`` toggle register included, within 0.5 ns of the mean of its clock's port registers.
 
-The SPI lines are oversampled by ``clk``. Keep ``spi_sclk`` high and low for at least 45 ns each (10 MHz at most), keep ``spi_cs_n`` high for at least 100 ns between frames, and change ``spi_mosi`` on the falling edge of ``spi_sclk``. The frame format and the ``spi_miso`` timing are in ``doc/interface.rst`` (SPI register port). TDO changes on the falling edge of ``tck``, and the testbench changes TMS and TDI on the falling edge too.
+The SPI lines are oversampled by ``clk``. Keep ``spi_sclk`` high and low for at least 45 ns each (10 MHz at most), keep ``spi_cs_n`` high for at least 100 ns between frames, and change ``spi_mosi`` on the falling edge of ``spi_sclk``. In a read, SCLK must stay low longer than 45 ns, because ``spi_miso`` changes up to 41.9 ns after the falling edge. The frame format, the ``spi_miso`` timing and the chip-select setup and hold are in the interface (SPI register port). TDO changes on the falling edge of ``tck``, and the testbench changes TMS and TDI on the falling edge too.
 
 ``spi_miso`` and ``irq`` use 4 mA pads, which spend most of their 8 ns bound driving the board's 5 pF. In the release run the worst setup path of the scan shift mode at the slow corner is the one to ``irq``, which met the bound by 0.487 ns with 5.84 ns in the pad (``runs/release_1_0.rst``).
 
@@ -227,9 +227,9 @@ Both resets are active low, asserted asynchronously and released through two-sta
 
 The minimum length of ``rst_n`` assumes that ``clk`` and ``adc_clk`` run while it is low, so that both synchronizers see it on at least two edges each. The two resets are independent, and the specification gives what each does alone (``doc/specification.rst``, Resets). At power-on the testbench holds both low for 200 ns, releases ``trst_n``, and releases ``rst_n`` 17 ns later.
 
-After ``rst_n`` rises, SPI frames are ignored for four ``clk`` cycles, and the banks are cleared for 1,024 cycles, during which STATUS reads state 1 (clearing). After ``trst_n`` rises, the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck``. Hold TMS at 1 for those two edges, and the TAP follows TMS from the third.
+A frame whose ``spi_cs_n`` falls while ``rst_n`` is low is ignored, one whose ``spi_cs_n`` falls within four ``clk`` cycles after the release may be ignored, and a later one is taken. After ``rst_n`` rises the banks are cleared for 1,024 cycles, during which STATUS reads state 1 (clearing). After ``trst_n`` rises, the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck``. Hold TMS at 1 for those two edges, and the TAP follows TMS from the third.
 
-``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` each pass a two-stage synchronizer on ``clk``. The functional logic reads a synchronized copy of ``test_mode``, while the raw pad drives only the test multiplexers. ``test_mode`` is a static pin. Hold it at 0 in normal operation and BIST, and at 1 for scan.
+``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` each pass a two-stage synchronizer on ``clk``. No functional logic reads ``test_mode``. The pad drives only the test multiplexers. ``test_mode`` is a static pin. Hold it at 0 in normal operation and BIST, and at 1 for scan.
 
 Bring-up
 --------
@@ -311,7 +311,7 @@ The shift simulation (``scripts/scan_shift_sim.py``) shows the sequence on the f
 Memory BIST
 ~~~~~~~~~~~
 
-BIST runs March C- on all nine macros at once through their BIST ports. It runs on ``clk`` in the ``bist`` mode, with ``test_mode`` at 0, and takes about 10,300 ``clk`` cycles (about 100 us at 103 MHz). You start it and read it through the TAP.
+BIST runs March C- on all nine macros at once through their BIST ports. It runs on ``clk`` in the ``bist`` mode, with ``test_mode`` at 0, and sets done 10,260 ``clk`` cycles (99.6 us at 103 MHz) after the request has passed its synchronizer, at most 10,263 cycles after Update-DR. A request while BIST runs is ignored. You start it and read it through the TAP.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +324,10 @@ BIST runs March C- on all nine macros at once through their BIST ports. It runs 
      - 32 bits, 0x10D4_7001
    * - 0010
      - SCAN
-     - 1 bit, the scan enable, effective only while ``test_mode`` is 1
+     - 1 bit, the scan enable, effective only while ``test_mode`` is 1. Capture-DR loads the scan enable request
    * - 0011
      - BIST_CTRL
-     - 1 bit, Update-DR with 1 requests a start
+     - 1 bit, Update-DR with 1 requests a start. Capture-DR loads 1 while a request is pending
    * - 0100
      - BIST_STATUS
      - 12 bits at nine banks, bit 0 shifted out first

@@ -117,12 +117,14 @@ Clocks and resets
      - 100 ns (one TCK period)
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears the scan enable and a pending BIST request. A running BIST continues, and its result stays readable.
 
-Test-Logic-Reset entered through TMS has the same effect as ``trst_n``. The release of ``trst_n`` is synchronized to TCK, so the TAP stays in Test-Logic-Reset for the first two rising edges of TCK after ``trst_n`` rises. Hold TMS at 1 for those two edges, as IEEE 1149.1 recommends around the release, and the TAP then follows TMS from the third edge. Both resets are asserted asynchronously and released through synchronizers. While a reset is asserted, the logic behind it accepts nothing: SPI frames are ignored while ``rst_n`` is low and during the first four ``clk`` cycles after its release, TAP shifts are ignored while ``trst_n`` is low, and samples are dropped.
+Test-Logic-Reset entered through TMS has the same effect as ``trst_n``. The release of ``trst_n`` is synchronized to TCK, so the TAP stays in Test-Logic-Reset for the first two rising edges of TCK after ``trst_n`` rises. Hold TMS at 1 for those two edges, as IEEE 1149.1 recommends around the release, and the TAP then follows TMS from the third edge. Both resets are asserted asynchronously and released through synchronizers. While a reset is asserted, the logic behind it accepts nothing. A frame whose ``spi_cs_n`` falls while ``rst_n`` is low is ignored, one whose ``spi_cs_n`` falls within four ``clk`` cycles after the release may be ignored, and a later one is taken. TAP shifts are ignored while ``trst_n`` is low, and samples are dropped.
+
+The front end holds each word until the next one arrives, so ``adc_clk`` must keep running until the word after the end-of-accumulation marker has been captured.
 
 SPI register port
 -----------------
 
-The port is SPI mode 0 (CPOL = 0, CPHA = 0). ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` are oversampled by ``clk``, so SCLK high and low times must each be at least 45 ns, and ``spi_cs_n`` must stay high for at least 100 ns between frames.
+The port is SPI mode 0 (CPOL = 0, CPHA = 0). ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` are oversampled by ``clk``, so SCLK high and low times must each be at least 45 ns, and ``spi_cs_n`` must stay high for at least 100 ns between frames. ``spi_cs_n`` must fall at least 25 ns before the first rising edge of SCLK and rise at least 25 ns after the last.
 
 A frame is 40 bits, MSB first, sampled on the rising edge of SCLK while ``spi_cs_n`` is low.
 
@@ -139,6 +141,8 @@ A frame is 40 bits, MSB first, sampled on the rising edge of SCLK while ``spi_cs
      - write data (ignored in a read)
 
 A write takes effect when the 40th bit has been received. A frame that ends with fewer than 40 bits is discarded, and bits after the 40th are ignored. In a read, the register is captured when the last address bit has been received, and ``spi_miso`` presents data bit 31 after the next falling edge of SCLK, so you sample bit 31 on the 9th rising edge and the remaining bits on the following rising edges. ``spi_miso`` is 0 outside the data phase of a read. Reads have no side effects.
+
+``spi_miso`` changes at most three ``clk`` periods plus 12.8 ns (41.9 ns) after the falling edge of SCLK at the pin. In a read, keep SCLK low for that time plus your board's delay and your input setup time.
 
 Registers
 ---------
@@ -302,10 +306,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 32 bits, 0x10D4_7001 (version 1, part 0x0D47, manufacturer 0)
    * - 0010
      - SCAN
-     - 1 bit, the scan enable, effective only while ``test_mode`` = 1
+     - 1 bit, the scan enable, effective only while ``test_mode`` = 1. Capture-DR loads the scan enable request
    * - 0011
      - BIST_CTRL
-     - 1 bit, Update-DR with 1 requests a BIST start
+     - 1 bit, Update-DR with 1 requests a BIST start. Capture-DR loads 1 while a request is pending
    * - 0100
      - BIST_STATUS
      - number of banks + 3 bits, bit 0 shifted out first
@@ -318,13 +322,13 @@ BIST_STATUS bits are [0] done, [1] pass, [2] refused, and [3 + k] fail of bank `
 Memory BIST
 -----------
 
-BIST runs March C- on every bank at once: write 0 everywhere, then ascending read 0 and write 1, ascending read 1 and write 0, descending read 0 and write 1, descending read 1 and write 0, and a final read 0. It takes about 10,300 ``clk`` cycles.
+BIST runs March C- on every bank at once: write 0 everywhere, then ascending read 0 and write 1, ascending read 1 and write 0, descending read 0 and write 1, descending read 1 and write 0, and a final read 0. Done is set 10,260 ``clk`` cycles after the request has passed its two-stage synchronizer on ``clk``, which is at most 10,263 cycles after Update-DR.
 
 1. Make sure the part is idle (STATUS[1:0] = 0) and ``test_mode`` = 0.
 2. Select BIST_CTRL and shift in 1. Update-DR requests the start.
 3. Select BIST_STATUS and shift until done reads 1. Pass = 1 means every bank passed; otherwise the fail bits name the failing banks.
 
-A request while the part is not idle is refused: done reads 1, refused reads 1 and pass reads 0. A request is taken once, and neither reset alone starts BIST again. ``rst_n`` aborts a running BIST and clears its result. Done reaches TCK through a two-stage synchronizer, so for up to two TCK edges after ``rst_n`` a capture of BIST_STATUS can still read done = 1 with pass and every fail bit 0. Wait two TCK cycles after a reset before you read the status. The banks hold zeros after a BIST that passes, and every START clears them in any case.
+A request while the part is not idle is refused: done reads 1, refused reads 1 and pass reads 0. A request while BIST runs is ignored. A request is taken once, and neither reset alone starts BIST again. ``rst_n`` aborts a running BIST and clears its result. Done reaches TCK through a two-stage synchronizer, so for up to two TCK edges after ``rst_n`` a capture of BIST_STATUS can still read done = 1 with pass and every fail bit 0. Wait two TCK cycles after a reset before you read the status. The banks hold zeros after a BIST that passes, and every START clears them in any case.
 
 Scan test
 ---------
@@ -341,18 +345,22 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - write of PUSHES, START_DELAY, BIN_WIDTH, BASELINE or THRESHOLD from START until the readout ends
+   * - write of PUSHES, START_DELAY, BIN_WIDTH, BASELINE or THRESHOLD from START until the readout ends or an ABORT
      - refused, value kept, EVENTS[1] set
    * - write of PUSHES = 0
-     - refused, value kept, EVENTS[2] set
+     - refused, value kept, EVENTS[2] set; while locked, only EVENTS[1] is set
    * - write of PUSHES while the reciprocal forms
      - accepted, the reciprocal restarts with the new value
    * - START while the reciprocal forms, while not idle or while BIST runs
      - refused, EVENTS[3] set
    * - START and ABORT in one write
      - ABORT
+   * - ABORT while idle, BIST running or not
+     - ignored
    * - ABORT while clearing, accumulating or in readout
-     - the accumulation or readout stops, ``ro_last`` is not sent, the banks are cleared and the part goes idle
+     - the accumulation or readout stops, the banks are cleared and the part goes idle. EVENTS[0] is not set, ``ro_last`` is not sent and the configuration is unlocked at once. The readout stops within a few cycles after the write takes effect and can stop after the upper word of a bin
+   * - ABORT taking effect on the second ``clk`` edge before ``ro_clk`` rises for the word with ``ro_last``, or later
+     - ignored, because that word can no longer be withdrawn. The readout ends, EVENTS[0] is set and the part goes idle
    * - BIST request while the sequencer is not idle
      - refused (done = 1, refused = 1)
    * - push marker during readout

@@ -77,7 +77,7 @@ The bank-update registers are not clock-gated, because the read-data register's 
 Sequencer
 ~~~~~~~~~
 
-After every release of ``rst_n``, and at every START or ABORT, the sequencer clears all banks in parallel, writing 0 to one row a cycle through port B for 1,024 cycles. Gate-level simulation starts the macros at random or all-ones contents, and an asynchronous reset can cut a write short, so no accumulation may start on uncleared banks. An accumulation counts records only from the first push marker after the clear. The configuration is locked from START until the readout ends. P = 0 is refused.
+After every release of ``rst_n``, at every START, and at every ABORT while clearing, accumulating or in readout, the sequencer clears all banks in parallel, writing 0 to one row a cycle through port B for 1,024 cycles. Gate-level simulation starts the macros at random or all-ones contents, and an asynchronous reset can cut a write short, so no accumulation may start on uncleared banks. An accumulation counts records only from the first push marker after the clear. The configuration is locked from START until the readout ends or an ABORT. P = 0 is refused. An ABORT is ignored while the sequencer is idle, and from the cycle in which the last bin's lower word is pending in the serializer until the readout ends, because that word can then no longer be withdrawn.
 
 The mapper counts push markers. The marker that follows the P-th record ends the accumulation. The mapper drops that marker's word and everything after it and passes the marker on to the steering's output, so every earlier arrival is ahead of it in the bank pipelines. As the marker leaves the steering, the sequencer issues the read-and-clear of bin 0 into bank 0's pipeline, whose forwarding returns the count with every pending update in it. One read-and-clear follows every four cycles, bins 0 to ``NUM_BANKS * 1024 - 1`` in order.
 
@@ -160,7 +160,7 @@ The ``clk`` tree is built by OpenROAD's tree builder with leaves of at most eigh
 
 On the routed layout a last stage (``7_1_useful_skew``) uses skew on purpose. The corrector spreads over the channels east of the banks, so its multiplier and table paths cross the strips on long wires, and at the slow corner some of their capture registers' leaves arrived early and some operand leaves late. Each leaf whose registers have less than 0.1 ns of setup at their inputs, and keep more than 0.2 ns of setup at their outputs and more than 0.15 ns of hold at the inputs that cannot take a hold buffer, gets a delay cell or a buffer at its input until its registers reach 0.1 ns, and sizing then repairs the rest to the same margin, so that the layout keeps a guard band against the spread between the flow's timing and sign-off's. The readout registers then get the double-strength scan flop, and single-strength cells that drive a readout pad their double-strength twins, and the ``ro_clk`` toggle register is brought 0.15 ns after the latest readout register, which keeps its capture-mode arrival within the 0.5 ns port skew limit. The stage times each corner with its own capacitance (1.12 times the extraction at slow, 0.88 at fast), as sign-off does. Since it times the functional mode only, a further stage (``7_2_test_hold``) repairs hold in the capture mode, where the domain crossings are synchronous paths from ``clk``, with the same parasitics. Hold is repaired with the scan enable free, which adds the shift paths into the scan inputs, while capture setup is reported with the enable held at 0, as sign-off times it, because a free enable opens setup paths that no mode has.
 
-In test mode a clock multiplexer feeds the ADC-domain tree from ``clk``, the reset synchronizers are bypassed by the ``rst_n`` pad and clock gates are held open by the scan enable. The raw ``test_mode`` pad drives only these test multiplexers and is held by case analysis in every mode. The functional logic reads a synchronized copy. The scan enable is a TCK-domain register written through the TAP's SCAN instruction and gated by the ``test_mode`` pad, so it is 0 whenever ``test_mode`` is 0. The TAP controller and its registers stay off the scan chains because they hold the test configuration while the chains shift.
+In test mode a clock multiplexer feeds the ADC-domain tree from ``clk``, the reset synchronizers are bypassed by the ``rst_n`` pad and clock gates are held open by the scan enable. The raw ``test_mode`` pad drives only these test multiplexers and is held by case analysis in every mode. No functional logic reads ``test_mode``. The scan enable is a TCK-domain register written through the TAP's SCAN instruction and gated by the ``test_mode`` pad, so it is 0 whenever ``test_mode`` is 0. The TAP controller and its registers stay off the scan chains because they hold the test configuration while the chains shift.
 
 Resets
 ------
@@ -186,7 +186,7 @@ A reset of one domain alone:
 * ``rst_n`` alone aborts accumulation, readout and BIST, clears the BIST result and the bank contents (by the clear that follows), and leaves the TAP as it was. A BIST request pending in the TAP is not taken again, because the ``clk``-side synchronizer of the request and its edge history reset to 1, so the release produces no rising edge.
 * ``trst_n`` alone resets the TAP, the scan enable and the BIST request. The BIST engine and its result are untouched, and a request level that falls is not a start.
 
-No port accepts a transfer while the logic behind it is in reset. SPI frames are ignored while ``rst_n`` is low and for four cycles after its release, the TAP stays in Test-Logic-Reset while ``trst_n`` is low, and samples are dropped while the ADC domain is in reset.
+No port accepts a transfer while the logic behind it is in reset. A frame whose ``spi_cs_n`` falls while ``rst_n`` is low is ignored, one whose ``spi_cs_n`` falls within four ``clk`` cycles after the release may be ignored, and a later one is taken, the TAP stays in Test-Logic-Reset while ``trst_n`` is low, and samples are dropped while the ADC domain is in reset.
 
 The core reset reaches its registers from the synchronizer, or in test mode from the ``rst_n`` pad through the bypass, over a tree of buf_8 cells with eight loads each, built by location at the clock tree stage. The constraints bound the pad's path to every reset pin to 8 ns, which the tree meets in the scan modes.
 
