@@ -48,8 +48,12 @@ sdc = ["constraints/darlingtonia.sdc"]
 [decks]
 extra_rules = false
 
+# Power over the sustained accumulation only, from the launch of the first record's
+# first word to the launch of the end-of-accumulation marker
 [power]
 workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # Board model: drive and load of every pin
 [[timing.port]]

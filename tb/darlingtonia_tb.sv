@@ -52,9 +52,11 @@ package darlingtonia_bench_pkg;
     return (sample > baseline) ? sample - baseline : 6'd0;
   endfunction
 
-  // Arrivals of one word from the sample before it and the first sample after it
-  function automatic logic [3:0] find_arrivals(logic [5:0] earlier, logic [23:0] data, logic [5:0] later,
-                                               logic [5:0] baseline, logic [5:0] threshold);
+  // Arrivals of one word from the sample before it, the first sample after it and the trend
+  // A flat run keeps the trend of the last change, so rising carries across words and records
+  function automatic logic [3:0] find_arrivals(input logic [5:0] earlier, input logic [23:0] data,
+                                               input logic [5:0] later, input logic [5:0] baseline,
+                                               input logic [5:0] threshold, inout bit rising);
     logic [5:0] values [6];
     logic [3:0] mask;
     values[0] = earlier;
@@ -62,7 +64,8 @@ package darlingtonia_bench_pkg;
     values[5] = later;
     mask = '0;
     for (int lane = 1; lane <= 4; lane++) begin
-      if (values[lane] > threshold && values[lane] > values[lane - 1] && values[lane] >= values[lane + 1]) mask[lane - 1] = 1'b1;
+      if (values[lane] != values[lane - 1]) rising = values[lane] > values[lane - 1];
+      if (values[lane] > threshold && rising && values[lane] > values[lane + 1]) mask[lane - 1] = 1'b1;
     end
     return mask;
   endfunction
@@ -219,6 +222,7 @@ package darlingtonia_bench_pkg;
     logic [5:0] threshold;
     int unsigned counts [MAX_BINS];
     logic [5:0] front_previous;
+    bit front_rising;
     logic [24:0] front_pending;
     bit front_have_pending;
     realtime front_pending_launch;
@@ -265,6 +269,7 @@ package darlingtonia_bench_pkg;
     // Front end and push detector state after a reset or a gap of at least two zero words
     function void front_reset();
       front_previous = '0;
+      front_rising = 1'b0;
       front_pending = '0;
       front_have_pending = 1'b0;
       front_pending_launch = 0.0;
@@ -344,7 +349,7 @@ package darlingtonia_bench_pkg;
       if (front_have_pending) begin
         logic [3:0] mask;
         mask = find_arrivals(front_previous, front_pending[23:0], subtract_baseline(value[5:0], baseline), baseline,
-                             threshold);
+                             threshold, front_rising);
         front_previous = subtract_baseline(front_pending[23:18], baseline);
         map_word(front_pending, mask, front_pending_launch);
       end
@@ -575,6 +580,9 @@ module darlingtonia_tb;
   bit readout_complete = 1'b0;
   bit readout_second_word = 1'b0;
   bit abort_pending = 1'b0;
+  bit readout_last_sent = 1'b0;
+  realtime readout_first_ns = 0.0;
+  realtime readout_last_ns = 0.0;
   int readout_bin = 0;
   int readout_bins_total = 0;
   logic [15:0] readout_upper = '0;
@@ -629,6 +637,7 @@ module darlingtonia_tb;
     readout_started = 1'b0;
     readout_complete = 1'b0;
     readout_second_word = 1'b0;
+    readout_last_sent = 1'b0;
     readout_bin = 0;
   endfunction
 
@@ -767,10 +776,15 @@ module darlingtonia_tb;
   always @(posedge ro_clk) begin : readout_monitor
     if (ports_armed) begin
       if (ro_valid === 1'b1) begin
+        if (ro_last === 1'b1) begin
+          readout_last_sent = 1'b1;
+          readout_last_ns = $realtime;
+        end
         if (!readout_expected || readout_complete) begin
           error($sformatf("ro_valid without a readout in progress (data %04h)", ro_data));
         end else if (!readout_second_word) begin
           if (ro_last !== 1'b0) error("ro_last with the first word of a bin");
+          if (readout_bin == 0) readout_first_ns = $realtime;
           if (readout_started && int'(clk_cycles - readout_upper_cycle) > readout_max_spacing)
             readout_max_spacing = int'(clk_cycles - readout_upper_cycle);
           readout_started = 1'b1;
@@ -1333,6 +1347,8 @@ module darlingtonia_tb;
 
     $display("FIGURE workload_start_ns %0.0f", workload_start);
     $display("FIGURE workload_end_ns %0.0f", workload_end);
+    $display("FIGURE sustained_start_ns %0.0f", first_launch);
+    $display("FIGURE sustained_end_ns %0.0f", marker_launch);
     $display("FIGURE accepted_msps %0.3f", accepted_msps);
     $display("FIGURE readout_cycles_per_bin %0d", workload_spacing);
     $display("FIGURE eoa_latency_cycles %0d", eoa_latency_max);
@@ -1479,6 +1495,58 @@ module darlingtonia_tb;
     expect_register(REG_EVENTS, 0, "no overflow after the handshake test");
   endtask
 
+  // Write ABORT so that its 40th SCLK edge is first sampled a set number of clk cycles before
+  // the clk edge that raises ro_clk for the word with ro_last. Either the ABORT wins and ro_last
+  // is never sent, or the readout ends with EVENTS[0] set and the ABORT meets an idle part.
+  task automatic abort_at_readout_end(input int cycles, output bit completed);
+    logic [31:0] status;
+    logic [31:0] events;
+    realtime last_word;
+    realtime frame_start;
+    string what;
+    string outcome;
+    what = $sformatf("ABORT at the last word minus %0d cycles", cycles);
+    start_accumulation(what);
+
+    // Count one bin in a record of two words
+    queue_word(make_word(6'd0, 6'd30, 6'd0, 6'd0, 1'b1));
+    queue_quiet(1);
+    queue_marker_word(1'b0);
+    while (!readout_started && log.errors < 20) wait_clk(16);
+
+    // Place the frame from bin 0, since bins leave every four cycles
+    last_word = readout_first_ns + real'(4 * (num_bins - 1) + 2) * clk_period_ns;
+    frame_start = last_word - (real'(cycles) + 0.5) * clk_period_ns - (79.0 * SCLK_HALF_NS);
+    #(frame_start - $realtime);
+    abort_pending = 1'b1;
+    spi_write(REG_CONTROL, 32'h2);
+    read_status(status);
+    wait_clk(100);
+    completed = readout_complete;
+
+    // Check the pins against EVENTS[0] and the state
+    spi_read(REG_EVENTS, events);
+    if (readout_last_sent !== events[0])
+      error($sformatf("%s: ro_last sent %0b, EVENTS %08h", what, readout_last_sent, events));
+    if (readout_last_sent && !completed) error($sformatf("%s: ro_last sent at bin %0d", what, readout_bin));
+    if (completed) begin
+      if (readout_last_ns < last_word - 0.001 || readout_last_ns > last_word + 0.001)
+        error($sformatf("%s: last word sampled at %0.3f ns, expected %0.3f ns", what, readout_last_ns, last_word));
+      if (status !== 32'h0) error($sformatf("%s: STATUS %08h right after the readout", what, status));
+    end else begin
+      model.stop();
+      model.clear();
+    end
+    wait_state(STATE_IDLE, 8, what);
+    expect_register(REG_STATUS, 0, what);
+    outcome = completed ? "readout completed" : "readout cut";
+    note($sformatf("registers: %s: %s, STATUS %08h after the write, EVENTS %08h", what, outcome, status, events));
+    readout_expected = 1'b0;
+    readout_reset();
+    abort_pending = 1'b0;
+    clear_events();
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] status;
@@ -1486,6 +1554,8 @@ module darlingtonia_tb;
     logic [6:0] read_only [$];
     logic [31:0] patterns [$];
     logic [63:0] tap_value;
+    int first_cut;
+    int last_completed;
 
     note("registers: reset values");
     pulse_rst(40.0);
@@ -1625,6 +1695,21 @@ module darlingtonia_tb;
     expect_register(REG_STATUS, 0, "START with ABORT while accumulating");
     expect_register(REG_EVENTS, 0, "START with ABORT while accumulating");
 
+    note("registers: ABORT swept over the end of a readout");
+    configure(1, 0, 0, 0, 0);
+    clear_events();
+    first_cut = 0;
+    last_completed = 0;
+    for (int cycles = 1; cycles <= 8; cycles++) begin
+      bit completed;
+      abort_at_readout_end(cycles, completed);
+      if (completed) last_completed = cycles;
+      else if (first_cut == 0) first_cut = cycles;
+    end
+    if (first_cut == 0 || last_completed == 0 || last_completed > first_cut)
+      error($sformatf("ABORT sweep: readouts completed up to %0d cycles and cut from %0d cycles", last_completed,
+                      first_cut));
+
     note("registers: frames shorter than 40 bits are discarded, bits after the 40th ignored");
     spi_frame({1'b0, REG_IRQ_ENABLE, 32'h1F}, 39, value);
     spi_frame({1'b0, REG_IRQ_ENABLE, 32'h1F}, 8, value);
@@ -1706,9 +1791,95 @@ module darlingtonia_tb;
   // test=bins
   //--------------------------------------------------------------------------
 
+  // The model must count exactly the listed bins, each once
+  function automatic void expect_counted_bins(int expected [$], string what);
+    string listed;
+    listed = "";
+    for (int bin = 0; bin < num_bins; bin++) begin
+      bit wanted;
+      wanted = bin inside {expected};
+      if (model.counts[bin] != 0) listed = {listed, $sformatf(" %0d", bin)};
+      if (model.counts[bin] != (wanted ? 1 : 0))
+        error($sformatf("%s: the bench model gives bin %0d a count of %0d, expected %0d", what, bin, model.counts[bin],
+                        wanted ? 1 : 0));
+    end
+    note($sformatf("%s: bins counted:%s", what, listed));
+  endfunction
+
+  // Hold adc_clk low for a number of clk cycles once a word has been launched
+  task automatic stall_before_word(longint index, int cycles);
+    wait_launched(index);
+    adc_running = 1'b0;
+    wait_clk(cycles);
+    adc_running = 1'b1;
+  endtask
+
+  // Steps and flat tops, each accumulation a single record with P = 1
+  task automatic step_shapes();
+    longint stalled [2];
+
+    note("bins: a step on the rising edge of one ion counts once, on the last sample before the fall");
+    configure(1, 0, 0, 0, 0);
+    start_accumulation("rising step");
+    queue_word(make_word(6'd0, 6'd0, 6'd0, 6'd0, 1'b0));
+    queue_word(make_word(6'd0, 6'd0, 6'd0, 6'd0, 1'b1));
+    queue_word(make_word(6'd0, 6'd20, 6'd20, 6'd40, 1'b1));
+    queue_quiet(6);
+    queue_marker_word(1'b0);
+    wait_words_drained();
+    expect_counted_bins('{7}, "rising step");
+    finish_readout("rising step");
+
+    note("bins: steps and flat tops across words, a push and FIFO-empty cycles");
+    start_accumulation("step shapes");
+
+    // Rise before the push, flat into sample 0
+    queue_word(make_word(6'd0, 6'd0, 6'd0, 6'd15, 1'b0));
+    queue_word(make_word(6'd15, 6'd0, 6'd0, 6'd0, 1'b1));
+
+    // Step longer than a word on the rising edge
+    queue_word(make_word(6'd0, 6'd10, 6'd10, 6'd10, 1'b0));
+    queue_word(make_word(6'd10, 6'd10, 6'd10, 6'd25, 1'b0));
+    queue_quiet(1);
+
+    // Step across a word boundary
+    queue_word(make_word(6'd0, 6'd0, 6'd0, 6'd10, 1'b0));
+    queue_word(make_word(6'd10, 6'd30, 6'd0, 6'd0, 1'b0));
+
+    // Flat tops inside a word and across a word boundary
+    queue_word(make_word(6'd0, 6'd30, 6'd30, 6'd30, 1'b0));
+    queue_quiet(1);
+    queue_word(make_word(6'd0, 6'd0, 6'd35, 6'd35, 1'b0));
+    queue_word(make_word(6'd35, 6'd0, 6'd0, 6'd0, 1'b0));
+
+    // Step across FIFO-empty cycles
+    queue_word(make_word(6'd0, 6'd0, 6'd12, 6'd12, 1'b0));
+    stalled[0] = words_sent + word_queue.size();
+    queue_word(make_word(6'd12, 6'd33, 6'd0, 6'd0, 1'b0));
+
+    // Flat top reached by a fall
+    queue_word(make_word(6'd0, 6'd40, 6'd20, 6'd20, 1'b0));
+    queue_quiet(1);
+
+    // Flat top across FIFO-empty cycles
+    queue_word(make_word(6'd0, 6'd0, 6'd0, 6'd28, 1'b0));
+    stalled[1] = words_sent + word_queue.size();
+    queue_word(make_word(6'd28, 6'd28, 6'd0, 6'd0, 1'b0));
+    queue_quiet(3);
+    queue_marker_word(1'b0);
+
+    // Stop adc_clk for 20 cycles before each stalled word
+    foreach (stalled[index]) stall_before_word(stalled[index], 20);
+    wait_words_drained();
+    expect_counted_bins('{0, 11, 21, 27, 36, 45, 49, 61}, "step shapes");
+    finish_readout("step shapes");
+  endtask
+
   task automatic test_bins();
     logic [5:0] samples [$];
     logic [31:0] value;
+
+    step_shapes();
 
     note("bins: width 1 from sample 0, P = 1, arrivals past the last bin");
     configure(1, 0, 0, 3, 10);
