@@ -291,7 +291,7 @@ Power
 
 The core ring and mesh use TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the six VDD and six VSS pads. Metal5 straps cross each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes and join TopMetal1. Cell rails on Metal1 join the mesh through via stacks. TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour over 50 um (the kit's TM2.bR), rings included. No decap cells are used, because they break M1.b.
 
-The power workload is the bench's sustained run at the highest arrival rate that the front end produces. Static drop is linear in current, so the requirement of 2% drop per rail at 1.25 times that power equals 2% / 1.25 = 1.6% at that power, which is the limit in sign-off. Current density is checked at 1.25 times the load against 70% of the technology LEF's DCCURRENTDENSITY by the project's own script.
+The power workload is the bench's sustained run at the highest arrival rate that the front end produces. Sign-off takes its activity from the launch of the first record's first word to the launch of the end-of-accumulation marker, so the readout and the later short accumulations of the run do not dilute it. Static drop is linear in current, so the requirement of 2% drop per rail at 1.25 times that power equals 2% / 1.25 = 1.6% at that power, which is the limit in sign-off. Current density is checked at 1.25 times the load against 70% of the technology LEF's DCCURRENTDENSITY by the project's own script.
 
 Test
 ----
@@ -340,11 +340,11 @@ The self-checking testbench ``tb/darlingtonia_tb.sv`` drives the chip through it
    * - Run
      - What it covers
    * - ``workload``
-     - The sustained workload. Eight records fill all 9,216 bins at the highest arrival rate that the front end produces, then the marker is launched at 32 phases of ``adc_clk`` against ``clk``. It prints ``accepted_msps``, ``readout_cycles_per_bin`` and ``eoa_latency_cycles``, and its activity gives the power for the IR-drop check.
+     - The sustained workload. Eight records fill all 9,216 bins at the highest arrival rate that the front end produces, then the marker is launched at 32 phases of ``adc_clk`` against ``clk``. It prints ``accepted_msps``, ``readout_cycles_per_bin`` and ``eoa_latency_cycles``, and the launches of the first record's first word and of the marker (``sustained_start_ns``, ``sustained_end_ns``), between which its activity gives the power for the IR-drop check.
    * - ``registers``
-     - Reset values, field widths, locked and refused writes, events and ``irq``, FIFO overflow, the TAP instructions, and an accumulation in scan capture mode
+     - Reset values, field widths, locked and refused writes, events and ``irq``, FIFO overflow, ABORT swept over the last cycles of a readout, the TAP instructions, and an accumulation in scan capture mode
    * - ``bins``
-     - Bin widths 1 to 8 behind start delays, merges in a word and across words, bins at n = P, P - 1 and P - 2, and counts that reach every segment of the ln table
+     - Steps and flat tops on a pulse's edges, across words, a push and FIFO-empty cycles, bin widths 1 to 8 behind start delays, merges in a word and across words, bins at n = P, P - 1 and P - 2, and counts that reach every segment of the ln table
    * - ``replay``
      - A case from the Python model, compared bin by bin, from random register and memory contents
    * - ``resets``
