@@ -141,48 +141,53 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
-set settled {}
-set inserted 0
-for {set round 0} {$round < 16} {incr round} {
-  set steps {}
-  foreach leaf $leaves {
-    if {[dict exists $settled [$leaf getName]]} {
-      continue
+proc skew_leaves {first_round} {
+  global block leaves setup_target coarse fine stage
+  set settled {}
+  set inserted 0
+  for {set round $first_round} {$round < $first_round + 16} {incr round} {
+    set steps {}
+    foreach leaf $leaves {
+      if {[dict exists $settled [$leaf getName]]} {
+        continue
+      }
+      lassign [leaf_slacks [leaf_registers $leaf]] data_setup output_setup data_hold
+      if {$data_setup >= $setup_target} {
+        continue
+      }
+      set need [expr {$setup_target - $data_setup}]
+      if {$output_setup < 0.2 || $data_hold < 0.15} {
+        dict set settled [$leaf getName] 1
+        continue
+      }
+      set master [expr {$need > 0.4 && $output_setup > 0.7 && $data_hold > 0.4 ? $coarse : $fine}]
+      set name skew_[regsub -all {[\\/]+} [$leaf getName] _]_$round
+      puts [format "\[flow\] %s: %s misses %.3f ns of setup (outputs %.3f, hold %.3f), %s" $stage \
+        [$leaf getName] $data_setup $output_setup $data_hold [$master getName]]
+      delay_clock_pin [$leaf findITerm A] $master $name
+      lappend steps $leaf [$block findInst $name]
     }
-    lassign [leaf_slacks [leaf_registers $leaf]] data_setup output_setup data_hold
-    if {$data_setup >= $setup_target} {
-      continue
+    if {$steps eq ""} {
+      break
     }
-    set need [expr {$setup_target - $data_setup}]
-    if {$output_setup < 0.2 || $data_hold < 0.15} {
-      dict set settled [$leaf getName] 1
-      continue
+    set kept 0
+    foreach {leaf buffer} $steps {
+      lassign [leaf_slacks [leaf_registers $leaf]] data_setup output_setup data_hold
+      if {$output_setup < 0.05 || $data_hold < 0.05} {
+        remove_leaf_delay $buffer
+        dict set settled [$leaf getName] 1
+      } else {
+        incr kept
+      }
     }
-    set master [expr {$need > 0.4 && $output_setup > 0.7 && $data_hold > 0.4 ? $coarse : $fine}]
-    set name skew_[regsub -all {[\\/]+} [$leaf getName] _]_$round
-    puts [format "\[flow\] %s: %s misses %.3f ns of setup (outputs %.3f, hold %.3f), %s" $::stage \
-      [$leaf getName] $data_setup $output_setup $data_hold [$master getName]]
-    delay_clock_pin [$leaf findITerm A] $master $name
-    lappend steps $leaf [$block findInst $name]
+    incr inserted $kept
+    puts [format "\[flow\] %s: round %d, %d of %d leaf delays kept, worst setup %.3f ns, worst hold %.3f ns" \
+      $stage $round $kept [expr {[llength $steps] / 2}] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   }
-  if {$steps eq ""} {
-    break
-  }
-  set kept 0
-  foreach {leaf buffer} $steps {
-    lassign [leaf_slacks [leaf_registers $leaf]] data_setup output_setup data_hold
-    if {$output_setup < 0.05 || $data_hold < 0.05} {
-      remove_leaf_delay $buffer
-      dict set settled [$leaf getName] 1
-    } else {
-      incr kept
-    }
-  }
-  incr inserted $kept
-  puts [format "\[flow\] %s: round %d, %d of %d leaf delays kept, worst setup %.3f ns, worst hold %.3f ns" \
-    $stage $round $kept [expr {[llength $steps] / 2}] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  return $inserted
 }
+set inserted [skew_leaves 0]
 puts "\[flow\] $stage: $inserted leaf delays in all"
 
 # Strengthen the readout bus's drivers
@@ -261,6 +266,32 @@ report_design_area
 extract_routed $reports/$stage.spef
 read_corner_parasitics $reports/$stage.spef
 lassign [remaining ${stage}_after] setup hold
+
+# Repair again on the routed result
+# Routing the delay cells and the repair's changes moves the worst paths. On the rebuild of the
+# front-end fix a product register that met the target on the estimate missed setup by 0.337 ns
+# once routed, and after a second round a log-table register missed by 0.054 ns behind an
+# o21ai_1 that drove its wire with 1.37 ns of slew. While setup fails, up to two more rounds
+# buffer the slow drivers of failing paths, skew the leaves again on the new extraction and
+# route the changes.
+for {set pass 1} {$pass <= 2 && $setup < 0.0} {incr pass} {
+  remove_fillers
+  set cells_before [cell_state]
+  set nets_before [net_state]
+  global_route -start_incremental
+  buffer_slow_drivers $stage
+  puts "\[flow\] $stage: [skew_leaves [expr {16 * $pass}]] more leaf delays on the routed layout"
+  set_placement_padding -global -left 1 -right 1
+  repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  route_changes $stage $cells_before $nets_before
+  save_stage $stage
+  write_final_views
+  extract_routed $reports/$stage.spef
+  read_corner_parasitics $reports/$stage.spef
+  lassign [remaining ${stage}_after] setup hold
+}
 
 # Keep the repair stage's database if the change made it worse
 if {$setup < $setup_before || $hold < min($hold_before, 0.0)} {

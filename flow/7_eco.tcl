@@ -68,6 +68,9 @@ foreach driver $clock_drivers {
 }
 puts "\[flow\] 7_eco: [llength $clock_drivers] clock drivers upsized"
 
+# Buffer the long wires of failing setup paths
+buffer_slow_drivers 7_eco
+
 # Repair on the extracted wires
 # Slew, capacitance and fanout are left to the earlier stages. Repaired here, they put fanout
 # and wire buffers on routed nets of the multiplier's critical paths, and the round lost 0.27

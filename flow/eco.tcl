@@ -135,3 +135,52 @@ proc route_changes {stage cells_before nets_before} {
   global_connect
   protect_cells 1
 }
+
+# Buffer the long wires of failing setup paths
+# A small gate that drives a long wire gives its loads a slow edge, which also lengthens a
+# register's setup time, and sizing alone cannot recover that on the routed layout. On the
+# rebuild of the front-end fix a nand2_2 drove 0.37 pF across a macro strip into a product
+# register (1.8 ns of slew, 1.45 ns of setup missed). Each signal net whose driver has negative
+# setup slack and more than 0.8 ns of slew gets a buf_8 beside the driver, which then drives the
+# wire.
+proc buffer_slow_drivers {stage} {
+  set block [ord::get_db_block]
+  set wire_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+  set slow_drivers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slack] && [string is double -strict $slew] && $slack < 0.0 && $slew > 0.8} {
+        lappend slow_drivers [list $iterm $net]
+      }
+    }
+  }
+  foreach entry $slow_drivers {
+    lassign $entry iterm net
+    set name wire_buffer_[llength [$block getInsts]]
+    set short [odb::dbNet_create $block ${name}_in]
+    set cell [odb::dbInst_create $block $wire_buffer $name]
+    $iterm disconnect
+    $iterm connect $short
+    [$cell findITerm A] connect $short
+    [$cell findITerm X] connect $net
+    set box [[$iterm getInst] getBBox]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    puts "\[flow\] $stage: [$net getName] buffered at its driver [[$iterm getInst] getName]"
+  }
+  puts "\[flow\] $stage: [llength $slow_drivers] long wires buffered at their drivers"
+  return [llength $slow_drivers]
+}
