@@ -70,8 +70,36 @@ set_max_delay -ignore_clock_latency -from $core_registers -to $adc_registers 4.8
 read_corner_parasitics [skew_stage_extraction]
 lassign [capture_slacks ${stage}_before] setup_before hold_before
 
+# Find the drivers over their capacitance limit
+# A hold buffer that legalization moved away from its partner can drive a long wire. On the
+# rebuild of the front-end fix a dlygate4sd3_1 drove 0.39 pF at the slow corner, over the
+# Liberty limit of 0.3 pF. Each such driver gets a buf_8 beside it, which then drives the wire.
+# The pads' board-facing pins are left to sign-off's pad rules.
+proc capacitance_violators {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set violators {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$::stage: no instance $inst_name for a capacitance violation"
+    }
+    if {![[$inst getMaster] isPad]} {
+      lappend violators [$inst findITerm $pin_name]
+    }
+  }
+  return $violators
+}
+set overloaded [capacitance_violators]
+puts "\[flow\] $stage: [llength $overloaded] drivers over their capacitance limit"
+
 # Keep the database as it is when hold is met with the margin
-if {$hold_before >= 0.05} {
+if {$hold_before >= 0.05 && $overloaded eq ""} {
   puts "\[flow\] $stage: nothing to change"
   keep_earlier_views 7_1_useful_skew $stage $::env(FLOW_BUILD)/final_skew
   exit
@@ -85,6 +113,23 @@ global_route -start_incremental
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Buffer the overloaded drivers
+set wire_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+foreach iterm $overloaded {
+  set net [$iterm getNet]
+  set name wire_buffer_[llength [$block getInsts]]
+  set short [odb::dbNet_create $block ${name}_in]
+  set cell [odb::dbInst_create $block $wire_buffer $name]
+  $iterm disconnect
+  $iterm connect $short
+  [$cell findITerm A] connect $short
+  [$cell findITerm X] connect $net
+  set box [[$iterm getInst] getBBox]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  puts "\[flow\] $stage: [$net getName] buffered at its driver [[$iterm getInst] getName]"
+}
 
 # Legalize the new cells, route the touched nets and fill the rows again
 route_changes $stage $cells_before $nets_before
