@@ -158,7 +158,7 @@ Clocks and modes
 
 The ``clk`` tree is built by OpenROAD's tree builder with leaves of at most eight sinks, as the kit's fanout limit requires, and the builder keeps its branch points off the macros. Each macro's four clock pins hang on one buffer of their own, driven from the branch that drives the leaves of the macro's read-data registers. Clock wires longer than 450 um get repeaters along a path through the free corridors between and beside the macro strips, because Metal2 and Metal4 are blocked over the macros. The flow then balances the tree twice, on the estimated wires after the tree and on the global routes before any hold repair. It aligns the corrector's gated tree with the ungated registers at its root, moves late leaves to an earlier branch within 400 um and delays early leaves to the median. The readout registers behind their clock gate are brought to the mean arrival of the ungated registers, and the ``ro_clk`` toggle register to the latest readout register, so that the readout bus keeps its margin against ``ro_clk``.
 
-On the routed layout a repair stage (``7_eco``) sizes cells on failing paths, and each driver on a failing path that gives its wire more than 0.8 ns of slew gets a ``buf_8`` beside it, which then drives the wire. A last stage (``7_1_useful_skew``) then uses skew on purpose. The corrector spreads over the channels east of the banks, so its multiplier and table paths cross the strips on long wires, and at the slow corner some of their capture registers' leaves arrived early and some operand leaves late. Each leaf whose registers have less than 0.1 ns of setup at their inputs, and keep more than 0.2 ns of setup at their outputs and more than 0.15 ns of hold at the inputs that cannot take a hold buffer, gets a delay cell or a buffer at its input until its registers reach 0.1 ns, and sizing then repairs the rest to the same margin, so that the layout keeps a guard band against the spread between the flow's timing and sign-off's. Routing the delay cells moves the worst paths, so while setup still fails on the new extraction, up to two more rounds buffer the slow drivers, skew the leaves and route the changes again. The readout registers then get the double-strength scan flop, and single-strength cells that drive a readout pad their double-strength twins, and the ``ro_clk`` toggle register is brought 0.15 ns after the latest readout register, which keeps its capture-mode arrival within the 0.5 ns port skew limit. The stage times each corner with its own capacitance (1.12 times the extraction at slow, 0.88 at fast), as sign-off does. Since it times the functional mode only, a further stage (``7_2_test_hold``) repairs hold in the capture mode, where the domain crossings are synchronous paths from ``clk``, with the same parasitics. Hold is repaired with the scan enable free, which adds the shift paths into the scan inputs, while capture setup is reported with the enable held at 0, as sign-off times it, because a free enable opens setup paths that no mode has. That stage also gives each driver over its Liberty capacitance limit a ``buf_8`` beside it, because a hold buffer that legalization moved away from its partner can drive a long wire.
+On the routed layout a repair stage (``7_eco``) sizes cells on failing paths, and each driver on a failing path that gives its wire more than 0.8 ns of slew gets a ``buf_8`` beside it, which then drives the wire. A last stage (``7_1_useful_skew``) then uses skew on purpose. The corrector spreads over the channels east of the banks, so its multiplier and table paths cross the strips on long wires, and at the slow corner some of their capture registers' leaves arrived early and some operand leaves late. Each leaf whose registers have less than 0.1 ns of setup at their inputs, and keep more than 0.2 ns of setup at their outputs and more than 0.15 ns of hold at the inputs that cannot take a hold buffer, gets a delay cell or a buffer at its input until its registers reach 0.1 ns, and sizing then repairs the rest to the same margin, so that the layout keeps a guard band against the spread between the flow's timing and sign-off's. Routing the delay cells moves the worst paths, so while setup still fails on the new extraction, up to two more rounds buffer the slow drivers, skew the leaves and route the changes again. The readout registers then get the double-strength scan flop, and single-strength cells that drive a readout pad their double-strength twins, and the ``ro_clk`` toggle register is brought 0.15 ns after the latest readout register, which keeps its capture-mode arrival within the 0.5 ns port skew limit. The stage times each corner with its own capacitance (1.12 times the extraction at slow, 0.88 at fast), as sign-off does. Since it times the functional mode only, a further stage (``7_2_test_hold``) repairs hold in the capture mode, where the domain crossings are synchronous paths from ``clk``, with the same parasitics. Hold is repaired with the scan enable free, which adds the shift paths into the scan inputs, while capture setup is reported with the enable held at 0, as sign-off times it, because a free enable opens setup paths that no mode has. That stage also gives each driver over its Liberty capacitance limit, and the register clock pins of each clock net with more than 0.2 ns of slew at the slow corner, a ``buf_8`` beside them, because a hold buffer that legalization moved away from its partner, or a register that the clock balance hung on a distant repeater, can leave a long wire.
 
 In test mode a clock multiplexer feeds the ADC-domain tree from ``clk``, the reset synchronizers are bypassed by the ``rst_n`` pad and clock gates are held open by the scan enable. The raw ``test_mode`` pad drives only these test multiplexers and is held by case analysis in every mode. No functional logic reads ``test_mode``. The scan enable is a TCK-domain register written through the TAP's SCAN instruction and gated by the ``test_mode`` pad, so it is 0 whenever ``test_mode`` is 0. The TAP controller and its registers stay off the scan chains because they hold the test configuration while the chains shift.
 

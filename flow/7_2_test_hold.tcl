@@ -98,8 +98,26 @@ proc capacitance_violators {} {
 set overloaded [capacitance_violators]
 puts "\[flow\] $stage: [llength $overloaded] drivers over their capacitance limit"
 
+# Find the register clock pins with slow edges
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner, about
+# 0.2 ns at slow. On the rebuild of the front-end fix the clock balance had moved one bank
+# register 580 um away from the buf_16 repeater that drives it alone, and its clock pin saw
+# 0.548 ns at slow. The slow pins of each clock net get a buf_8 beside them.
+set slow_clocks {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin ne "" && [get_property $pin slew_max] > 0.2} {
+    dict lappend slow_clocks [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+puts "\[flow\] $stage: [dict size $slow_clocks] clock nets with slow register clock pins"
+
 # Keep the database as it is when hold is met with the margin
-if {$hold_before >= 0.05 && $overloaded eq ""} {
+if {$hold_before >= 0.05 && $overloaded eq "" && [dict size $slow_clocks] == 0} {
   puts "\[flow\] $stage: nothing to change"
   keep_earlier_views 7_1_useful_skew $stage $::env(FLOW_BUILD)/final_skew
   exit
@@ -109,6 +127,14 @@ remove_fillers
 set cells_before [cell_state]
 set nets_before [net_state]
 global_route -start_incremental
+
+# Buffer the slow clock pins
+set index 0
+dict for {name loads} $slow_clocks {
+  delay_loads [$block findNet $name] $loads [[ord::get_db] findMaster sg13g2_buf_8] clock_split_$index
+  puts "\[flow\] $stage: [llength $loads] clock pins of $name buffered"
+  incr index
+}
 
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
