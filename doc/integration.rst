@@ -90,7 +90,7 @@ The pinout, with every pad's number, net, cell and bond-pad position, is ``doc/p
 Power and IR drop
 -----------------
 
-The figures below are those of the release run at commit 86c3c70 (``runs/release_1_0.rst``). Sign-off computes power in the ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from the testbench's workload run (``+test=workload``) on the final netlist, a sustained accumulation at the highest arrival rate that the front end produces. Loads are the SDC's 5 pF on every output, and the parasitics are extracted from the layout.
+The figures below are those of the run of record at commit 642eecb (``runs/front_end_abort.rst``). Sign-off computes power in the ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from the testbench's workload run (``+test=workload``) on the final netlist, taken over its sustained accumulation at the highest arrival rate that the front end produces, from the launch of the first record's first word to the launch of the end-of-accumulation marker (89,050 to 273,370 ns of the run). Loads are the SDC's 5 pF on every output, and the parasitics are extracted from the layout.
 
 .. list-table::
    :header-rows: 1
@@ -99,22 +99,22 @@ The figures below are those of the release run at commit 86c3c70 (``runs/release
      - Value
      - Run
    * - Power at the workload
-     - 44.93 mW
-     - ``runs/release_1_0.rst``
+     - 45.98 mW
+     - ``runs/front_end_abort.rst``
    * - Static IR drop, limit 1.6% per rail at that power
      - passes on both rails
-     - ``runs/release_1_0.rst``
+     - ``runs/front_end_abort.rst``
    * - Static IR drop on ``VDD``
-     - 3.36 mV (0.28%)
-     - ``runs/release_1_0.rst``
+     - 3.61 mV (0.30%)
+     - ``runs/front_end_abort.rst``
    * - Static IR drop on ``VSS``
-     - 3.59 mV (0.30%)
-     - ``runs/release_1_0.rst``
+     - 3.63 mV (0.30%)
+     - ``runs/front_end_abort.rst``
    * - Current density at 1.25 times the load
-     - 49.1% of the LEF limit at worst (a ``VSS`` Metal1 rail), 34.8% on ``VDD``
-     - ``runs/release_1_0.rst``
+     - 28.9% of the LEF limit at worst (a ``VDD`` Metal1 rail), 22.4% on ``VSS``
+     - ``runs/front_end_abort.rst``
 
-Of the 44.93 mW, the clock trees take 21.71 mW, the pads 5.21 mW and the macros 3.81 mW. The limit of 1.6% at the workload's power is the requirement of 2% at 1.25 times that power, because static drop is linear in current. The drop leaves out the pads' own current.
+Of the 45.98 mW, the clock trees take 21.35 mW, the pads 3.72 mW and the macros 4.87 mW. The limit of 1.6% at the workload's power is the requirement of 2% at 1.25 times that power, because static drop is linear in current. The drop leaves out the pads' own current.
 
 The nine macros enter these figures through the kit's own views of RM_IHPSG13_2P_1024x32_c2_bm_bist. Their power comes from the kit's Liberty of the typical corner, and the grid reaches them at the Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``) of the kit's LEF abstract. The drop inside a macro is therefore not part of the IR figures, so treat the IR drop at the macros as an estimate. The SRAM timing does not rest on a typical-only model, because the kit gives the macro's Liberty at the slow, typical and fast corners. The kit's fast view of the macro is characterized at -55 C, while the cells and pads are timed at -40 C in the fast corner, so hold at the macro pins in that corner rests on the colder view.
 
@@ -198,9 +198,9 @@ The FPGA samples the readout bus on the rising edge of ``ro_clk``. The words cha
 
 The SPI lines are oversampled by ``clk``. Keep ``spi_sclk`` high and low for at least 45 ns each (10 MHz at most), keep ``spi_cs_n`` high for at least 100 ns between frames, and change ``spi_mosi`` on the falling edge of ``spi_sclk``. In a read, SCLK must stay low longer than 45 ns, because ``spi_miso`` changes up to 41.9 ns after the falling edge. The frame format, the ``spi_miso`` timing and the chip-select setup and hold are in the interface (SPI register port). TDO changes on the falling edge of ``tck``, and the testbench changes TMS and TDI on the falling edge too.
 
-``spi_miso`` and ``irq`` use 4 mA pads, which spend most of their 8 ns bound driving the board's 5 pF. In the release run the worst setup path of the scan shift mode at the slow corner is the one to ``irq``, which met the bound by 0.487 ns with 5.84 ns in the pad (``runs/release_1_0.rst``).
+``spi_miso`` and ``irq`` use 4 mA pads, which spend most of their 8 ns bound driving the board's 5 pF. In the run of record the worst setup path of the scan shift mode at the slow corner is the one to ``irq``, which meets the bound by 0.878 ns (``runs/front_end_abort.rst``).
 
-The release run met setup, recovery and output setup in every mode and corner, with the readout bus against ``ro_clk`` and the capture-mode strobe at the readout pins. Its worst slacks are +0.083 ns of setup and +0.060 ns of hold, and it passes the port skew limit in every mode (``runs/release_1_0.rst``, ``README.md``).
+The run of record met setup, recovery and output setup in every mode and corner, with the readout bus against ``ro_clk`` and the capture-mode strobe at the readout pins. Its worst slacks are +0.106 ns of setup and +0.054 ns of hold, and it passes the port skew limit in every mode (``runs/front_end_abort.rst``, ``README.md``).
 
 The scan modes have their own tester budgets, which are given under production test.
 
@@ -266,16 +266,16 @@ Full scan runs in eight chains. Chain ``k`` takes its scan-in from ``adc_data[k]
      - Run
    * - Chains
      - 8
-     - ``runs/release_1_0.rst``
+     - ``runs/front_end_abort.rst``
    * - Flops per chain
      - 460 to 461
-     - ``runs/release_1_0.rst``
+     - ``runs/front_end_abort.rst``
    * - Lockup latches
      - 4, where a chain passes between the ``clk`` and ADC-domain trees
-     - ``runs/release_1_0.rst``
+     - ``runs/front_end_abort.rst``
    * - Shift simulation of the final netlist
      - every chain returns its pattern after exactly as many shift cycles as it has flops
-     - ``runs/release_1_0.rst``
+     - ``runs/front_end_abort.rst``
 
 1. Set ``test_mode`` to 1. The ADC-domain logic then runs from ``clk``, the reset synchronizers pass ``rst_n`` straight through, and the clock gates are held open while the scan enable is set.
 2. Release ``trst_n`` before you load the SCAN instruction, and keep it high until ``test_mode`` falls, because in test mode it reaches the TAP registers directly.
@@ -396,21 +396,22 @@ Hand-off views
    * - Simulation reports
      - the BIST and scan shift simulations of the final netlist
 
-To rebuild the database behind these views, run ``make signoff`` with an empty build folder. It rebuilds every stage from synthesis to the GDS, runs the sign-off command on the layout and then the project's own checks, and fails if either fails. ``make handoff`` takes the parasitics and the simulation reports from that run, so run ``make signoff`` first. The release run ran that way in a fresh clone and took 2 hours 18 minutes to the GDS and 58 minutes of sign-off (``runs/release_1_0.rst``). You need the tools listed in ``README.md`` (Running it).
+To rebuild the database behind these views, run ``make signoff`` with an empty build folder. It rebuilds every stage from synthesis to the GDS, runs the sign-off command on the layout and then the project's own checks, and fails if either fails. ``make handoff`` takes the parasitics and the simulation reports from that run, so run ``make signoff`` first. The release run ran that way in a fresh clone and took 2 hours 18 minutes to the GDS and 58 minutes of sign-off (``runs/release_1_0.rst``). The run of record signed off a layout built from the same inputs in two earlier builds, and its sign-off took 39 minutes (``runs/front_end_abort.rst``). You need the tools listed in ``README.md`` (Running it).
 
 Open items and estimates
 ------------------------
 
-The design is not signed off. Sign-off of the release run ends ``SIGNOFF OPEN`` with 27 checks passed and one item open, the routing check's ``top_layer`` row (``runs/release_1_0.rst``). That row is a fault of the command. Each signal pad's bond pad is a kit cell (bondpad_70x70) on TopMetal2 at the outer edge of its pad cell, and the command counts all 58 as signals above Metal5. The project's floorplan check (``scripts/check_floorplan.py``, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
+The design is not signed off. Sign-off of the run of record ends ``SIGNOFF OPEN`` with 28 checks passed and one item open, the routing check's ``top_layer`` row (``runs/front_end_abort.rst``). That row is a fault of the command. Each signal pad's bond pad is a kit cell (bondpad_70x70) on TopMetal2 at the outer edge of its pad cell, and the command counts all 58 as signals above Metal5. The project's floorplan check (``scripts/check_floorplan.py``, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
 
 The following were not run on this layout or rest on an estimate.
 
-* The kit's maximal-rule and latch-up DRC decks have no result. In a run of their own on this layout, the other four extra-rule decks found nothing and those two were stopped after about 145 minutes (``runs/release_1_0.rst``). Sign-off leaves the six extra-rule decks out for a design of over 10,000 cells, as at a release, and runs the main and density rules, which pass.
+* One own check fails. The tails of scan chains 3 and 5 end 231 um and 206 um from their scan-out buffers, over the project's limit of 200 um, while the capture-mode output setup and port skew that the limit guards pass at sign-off (``signoff/pending``).
+* The kit's maximal-rule and latch-up DRC decks have no result. In a run of their own on the layout of release 1.0, the other four extra-rule decks found nothing and those two were stopped after about 145 minutes (``runs/release_1_0.rst``). Sign-off leaves the six extra-rule decks out for a design of over 10,000 cells, as at a release, and runs the main and density rules, which pass.
 * The back-end deck marks the recommended 7 um metal exit at every pad (Pad.fR). Sign-off notes it for the kit's bond pad against its I/O cell and does not count it.
 * The IR drop inside the macros is not modelled, because sign-off sees them through the kit's LEF abstract. Treat the IR figures at the macros as an estimate.
-* ``make route-margin`` was not run on this layout. On identical global-route inputs the margin run, with one routable track less per layer over the gaps and mouths, ended with overflow at the west mouth of the gap between the strips N2 and S2 and at the east mouths of channels A and B (``runs/routing_margin.rst``).
+* ``make route-margin`` was not run on this layout. On the global route of release 1.0 the margin run, with one routable track less per layer over the gaps and mouths, ended with overflow at the west mouth of the gap between the strips N2 and S2 and at the east mouths of channels A and B (``runs/routing_margin.rst``).
 * The clock-slew check had no limit to measure and reads N/A.
 * The test-mode repair before routing (``4_2_test_hold``) still repairs setup with the scan enable free. With the enable held there, a scratch run's setup at global route went from -0.470 to -1.516 ns, which has not been diagnosed. Sign-off times the test modes with the enable held, and they pass.
 * Only the shift of the scan chains was simulated. The hand-off holds no capture patterns and no fault coverage.
-* The margins at sign-off are thin, +0.083 ns of setup and +0.060 ns of hold. The worst paths of each mode are in ``runs/release_1_0.rst``, and the next step on each in ``runs/clean_rebuild_43a5ac6.rst``, whose layout the release run repeats.
-* ``irq`` keeps 0.487 ns against its 8 ns bound in scan shift. Placing its register beside its pad would give margin, and so would a 16 mA pad, which changes the pinout and needs the board's agreement.
+* The margins at sign-off are thin, +0.106 ns of setup and +0.054 ns of hold. The worst paths of each mode are in ``runs/front_end_abort.rst``, and the next step on the setup path in ``runs/clean_rebuild_43a5ac6.rst``.
+* ``irq`` keeps 0.878 ns against its 8 ns bound in scan shift. Placing its register beside its pad would give margin, and so would a 16 mA pad, which changes the pinout and needs the board's agreement.

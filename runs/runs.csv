@@ -80,3 +80,8 @@ route_margin,2026-12-26,a791b66,global_route,,,,0,,,,route-margin commands on th
 full_reroute_fallback,2026-12-26,a791b66,global_route,-6.549,-109.38,-0.743,0,,,,scratch: the global-route stage with a full route after an overflowing incremental route (not committed) on the 5_0 database above; no overflow; setup lost to the new routes; stopped in detailed routing
 split_incremental,2026-12-26,a791b66,global_route,,,,,,,,scratch: the global-route stage with an incremental route between the setup and the hold repair (not committed) on the 5_0 database of the rebuild of a791b66; that route stopped with GRT-0116 after the setup repair alone
 clean_rebuild,2026-12-26,b01ef90,test_hold,0.083,0.00,0.060,0,0,706021,57.5,make signoff SIGNOFF_ARGS=--record from an empty build folder: release 1.0 with the three flow fixes; every stage database and the DEF byte for byte those of 86c3c70; sign-off OPEN with 27 passed and only the top_layer tool row open; own checks still running when recorded
+front_end_abort_from_empty,2026-12-27,0a3ba62,test_hold,-0.619,-1.07,-0.004,0,0,,,make gds from an empty build folder with the front-end and ABORT fix and the routed stages of release 1.0; 6_final setup -1.445 ns on a nand2_2 driving 0.37 pF into product_part[1][28]; 7_eco -1.376; useful skew -0.618; stopped in the GDS
+slow_driver_buffers,2026-12-27,0a3ba62,useful_skew,-0.337,-0.34,0.023,0,0,,,scratch: 7_eco with a buf_8 beside each driver with negative slack and over 0.8 ns of slew (8 nets) gave -0.365; one useful-skew round then -0.337 on product_part[1][26]
+wire_repeaters,2026-12-27,0a3ba62,eco,-0.730,-2.47,0.053,0,0,,,scratch: the same with a 0.5 ns slack margin and a buf_8 halfway along wires with over 0.2 ns of delay (25 drivers and 18 repeaters); a repeater before an existing wire buffer added 0.589 ns; not kept
+second_skew_round,2026-12-27,0a3ba62,test_hold,-0.053,-0.05,0.054,0,0,708770,,scratch: one more skew round on the routed result; scratch sign-off failed slack (-0.053 ns on the ln-table decode behind an o21ai_1 with 1.37 ns of slew) and electrical (hold8483/X 391.7 fF) and clocks (459 ps at a bank register's clock pin); power 46.01 mW over the sustained accumulation
+front_end_abort,2026-12-27,642eecb,test_hold,0.106,0.00,0.054,0,0,708864,57.5,run of record: make signoff SIGNOFF_ARGS=--record on stages built in two clones with the build inputs of 642eecb; SIGNOFF OPEN with 28 passed and only the top_layer tool row open; power 45.98 mW over the sustained accumulation; own checks pass except the scan tail distance of chains 3 and 5 (231 and 206 um)
