@@ -397,6 +397,11 @@ dict for {first second} $second_stages {
 # In scan capture the tail is timed as a port register to the readout pad, so it must be a clk
 # flop that is no synchronizer stage. The cost is the half-perimeter of the flop's output net
 # with the buffer added, because a near flop with distant functional loads is slow as well.
+# The scan-out buffers can stand close together among few clk flops, so a greedy choice by cost
+# left two chains with tails over 200 um away. The tails are therefore a matching: the reach is
+# the smallest distance at which every chain gets a tail of its own, but at least
+# TAIL_REACH_UM, and within it each chain prefers cheaper flops.
+set TAIL_REACH_UM 120
 set candidates {}
 dict for {inst domain} $flops {
   if {$domain ne "clk" || [regexp {sync.*[./]stage\[} [string map {\\ ""} [$inst getName]]]} {
@@ -416,28 +421,78 @@ dict for {inst domain} $flops {
   lappend candidates [list $inst $point [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
     [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
-set offers {}
+
+# Each chain's options: its nearest candidates as {distance cost inst point}
+set options {}
 foreach chain $chains {
   lassign [dict get $ends $chain] x y
-  set costs {}
+  set near {}
   foreach candidate $candidates {
     lassign $candidate inst point left right bottom top
     set cost [expr {max($right, $x) - min($left, $x) + max($top, $y) - min($bottom, $y)}]
-    lappend costs [list $cost $chain $inst $point]
+    lappend near [list [span [dict get $ends $chain] $point] $cost $inst $point]
   }
-  lappend offers {*}[lrange [lsort -integer -index 0 $costs] 0 [llength $chains]-1]
+  dict set options $chain [lrange [lsort -integer -index 0 $near] 0 [expr {8 * [llength $chains] - 1}]]
 }
+
+# Try to give chain a tail within reach, moving other chains to further options (Kuhn)
+proc offer_tail {chain reach visited_name owner_name} {
+  upvar $visited_name visited $owner_name owner
+  foreach option [lsort -integer -index 1 [dict get $::options $chain]] {
+    lassign $option distance cost inst
+    if {$distance > $reach || [dict exists $visited $inst]} {
+      continue
+    }
+    dict set visited $inst 1
+    if {![dict exists $owner $inst] || [offer_tail [dict get $owner $inst] $reach visited owner]} {
+      dict set owner $inst $chain
+      return 1
+    }
+  }
+  return 0
+}
+
+proc match_tails {reach} {
+  set owner {}
+  foreach chain $::chains {
+    set visited {}
+    if {![offer_tail $chain $reach visited owner]} {
+      return ""
+    }
+  }
+  return $owner
+}
+
+set reaches {}
+dict for {chain near} $options {
+  foreach option $near {
+    lappend reaches [lindex $option 0]
+  }
+}
+set floor [ord::microns_to_dbu $TAIL_REACH_UM]
+set owner ""
+foreach reach [lsort -integer -unique [concat $floor $reaches]] {
+  if {$reach >= $floor && [set owner [match_tails $reach]] ne ""} {
+    break
+  }
+}
+if {$owner eq ""} {
+  error "scan_stitch: no tail flop for every chain among the nearest candidates"
+}
+puts [format "\[scan\] tails matched within %.0f um of their scan-out buffers" [ord::dbu_to_microns $reach]]
 set tails {}
 set taken {}
-foreach offer [lsort -integer -index 0 $offers] {
-  lassign $offer cost chain inst point
-  if {![dict exists $tails $chain] && $inst ni $taken} {
-    dict set tails $chain [list clk [list $inst] $point]
-    lappend taken $inst
-    puts [format "\[scan\] chain %d tail %s, %.0f um from its scan-out buffer, %.0f um output net" \
-      $chain [$inst getName] [ord::dbu_to_microns [span [dict get $ends $chain] $point]] \
-      [ord::dbu_to_microns $cost]]
+dict for {inst chain} $owner {
+  foreach option [dict get $options $chain] {
+    lassign $option distance cost candidate point
+    if {$candidate eq $inst} {
+      break
+    }
   }
+  dict set tails $chain [list clk [list $inst] $point]
+  lappend taken $inst
+  puts [format "\[scan\] chain %d tail %s, %.0f um from its scan-out buffer, %.0f um output net" \
+    $chain [$inst getName] [ord::dbu_to_microns $distance] [ord::dbu_to_microns $cost]]
 }
 
 # Locate the flops, a synchronizer pair at its midpoint
