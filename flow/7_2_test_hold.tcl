@@ -116,8 +116,60 @@ foreach inst [$block getInsts] {
 }
 puts "\[flow\] $stage: [dict size $slow_clocks] clock nets with slow register clock pins"
 
+# Find the drivers of macro pins with slow edges
+# The macros' inputs allow 0.595 ns of slew at the slow corner. The repair stage upsizes the
+# buffers that drive them, but on the rebuild of the scan tail matching a hold delay cell from
+# the test-mode repair before routing drove a bank's BIST address 240 um away, with 0.70 ns at
+# sign-off. Each driver of a pin over 0.5 ns that is no buf_8 or buf_16 gets a buf_8 beside it.
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slew [get_property [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {![string is double -strict $slew] || $slew < 0.5} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[$driver isOutputSignal] && $master ni {sg13g2_buf_8 sg13g2_buf_16} && $driver ni $overloaded} {
+        lappend overloaded $driver
+        puts "\[flow\] $stage: [[$driver getInst] getName] drives [$macro getName]/[[$iterm getMTerm] getName] with [format %.3f $slew] ns of slew"
+      }
+    }
+  }
+}
+
+# Find the scan tails and readout test multiplexers to upsize
+# The stages time the readout pins only one corner at a time (read_mode_constraints), so no
+# repair sees the capture-mode output setup from a chain's tail through its scan-out buffer and
+# test multiplexer to the readout pad. On the rebuild of the scan tail matching, the tail of
+# chain 1 drove its functional loads 330 um away as well, and a mux2_1 drove the wire to the
+# pad, which missed that setup by 0.200 ns at sign-off. With each tail an sdfrbpq_2 and each
+# multiplexer a mux2_2 the same extraction gave +0.337 ns.
+set upsizes {}
+foreach inst [$block getInsts] {
+  if {![regexp {u_scan_out_\d+$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      dict set upsizes [[$iterm getInst] getName] sg13g2_sdfrbpq_2
+    }
+  }
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_mux2_1"} {
+      dict set upsizes [[$iterm getInst] getName] sg13g2_mux2_2
+    }
+  }
+}
+puts "\[flow\] $stage: [dict size $upsizes] scan tails and test multiplexers to upsize"
+
 # Keep the database as it is when hold is met with the margin
-if {$hold_before >= 0.05 && $overloaded eq "" && [dict size $slow_clocks] == 0} {
+if {$hold_before >= 0.05 && $overloaded eq "" && [dict size $slow_clocks] == 0 && [dict size $upsizes] == 0} {
   puts "\[flow\] $stage: nothing to change"
   keep_earlier_views 7_1_useful_skew $stage $::env(FLOW_BUILD)/final_skew
   exit
@@ -134,6 +186,11 @@ dict for {name loads} $slow_clocks {
   delay_loads [$block findNet $name] $loads [[ord::get_db] findMaster sg13g2_buf_8] clock_split_$index
   puts "\[flow\] $stage: [llength $loads] clock pins of $name buffered"
   incr index
+}
+
+# Upsize the scan tails and test multiplexers ahead of the hold repair, which then sees them
+dict for {name master} $upsizes {
+  replace_cell $name $master
 }
 
 protect_cells 1
