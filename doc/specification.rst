@@ -291,12 +291,12 @@ Power
 
 The core ring and mesh use TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the six VDD and six VSS pads. Metal5 straps cross each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes and join TopMetal1. Cell rails on Metal1 join the mesh through via stacks. TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour over 50 um (the kit's TM2.bR), rings included. No decap cells are used, because they break M1.b.
 
-The power workload is the bench's sustained run at the highest arrival rate that the front end produces. Sign-off takes its activity from the launch of the first record's first word to the launch of the end-of-accumulation marker, so the readout and the later short accumulations of the run do not dilute it. Static drop is linear in current, so the requirement of 2% drop per rail at 1.25 times that power equals 2% / 1.25 = 1.6% at that power, which is the limit in sign-off. Current density is checked at 1.25 times the load against 70% of the technology LEF's DCCURRENTDENSITY by the project's own script. In the run of record (``runs/front_end_abort.rst``) the power at that load is 45.98 mW, the static drop 3.61 mV (0.30%) on VDD and 3.63 mV (0.30%) on VSS, and the current density at 1.25 times the load 28.9% of the limit at worst, so every target is met.
+The power workload is the bench's sustained run at the highest arrival rate that the front end produces. Sign-off takes its activity from the launch of the first record's first word to the launch of the end-of-accumulation marker, so the readout and the later short accumulations of the run do not dilute it. Static drop is linear in current, so the requirement of 2% drop per rail at 1.25 times that power equals 2% / 1.25 = 1.6% at that power, which is the limit in sign-off. Current density is checked at 1.25 times the load against 70% of the technology LEF's DCCURRENTDENSITY by the project's own script. In the run of record (``runs/scan_tail_matching.rst``) the power at that load is 45.73 mW, the static drop 3.78 mV (0.31%) on VDD and 3.84 mV (0.32%) on VSS, and the current density at 1.25 times the load 43.0% of the limit at worst, so every target is met.
 
 Test
 ----
 
-Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. A synchronizer's first stage is followed on its chain by its own second stage, so its output reaches no other flop, and no chain ends on a first stage. Each chain ends on a ``clk`` flop next to its scan-out buffer, because in capture that flop is timed to the readout pad as a port register. In the scan modes the ADC-domain tree runs from ``clk`` through the clock multiplexer, and buffers in front of the multiplexer's ``clk`` input bring its registers to the mean arrival of the ``clk`` registers, so that the port registers of both trees stay within the skew limit. Because the tester changes the inputs 3.0 ns after the ``clk`` edge while the registers' clock arrives about 4.3 ns after it at the slow corner, each sample pad is followed by two delay cells, which also cover the chain heads' scan-data pins. With them the functional sample window keeps 1.7 ns of setup slack at sign-off, and the 9 ns bound on the scan-in pins in the functional modes 0.07 ns. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period. In capture the inputs change 3.0 to 4.5 ns after the ``clk`` edge and the outputs are compared 1.5 ns after the next ``clk`` edge at the pin, which output hold in capture checks at every corner.
+Full scan runs in eight chains of equal length within 8 flops, stitched in placement order by the project's own odb script, with a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain passes between the ``clk`` tree and the ADC-domain tree. Scan flops replace the plain ones before the power grid is built. A synchronizer's first stage is followed on its chain by its own second stage, so its output reaches no other flop, and no chain ends on a first stage. Each chain ends on a ``clk`` flop next to its scan-out buffer, because in capture that flop is timed to the readout pad as a port register. The stitch matches tails to buffers after global placement: the reach is the smallest distance at which every chain gets a flop of its own, but at least 120 um, and within it each chain prefers the flop whose output net, with the buffer, is shortest. The project's scan check holds each tail within 200 um of its buffer in the final layout. The last routed stage makes each tail an ``sdfrbpq_2`` and each readout test multiplexer a ``mux2_2``, because the flow's repairs do not time the readout pins in capture. In the scan modes the ADC-domain tree runs from ``clk`` through the clock multiplexer, and buffers in front of the multiplexer's ``clk`` input bring its registers to the mean arrival of the ``clk`` registers, so that the port registers of both trees stay within the skew limit. Because the tester changes the inputs 3.0 ns after the ``clk`` edge while the registers' clock arrives about 4.3 ns after it at the slow corner, each sample pad is followed by two delay cells, which also cover the chain heads' scan-data pins. With them the functional sample window keeps 1.7 ns of setup slack at sign-off, and the 9 ns bound on the scan-in pins in the functional modes 0.07 ns. Scan-in uses ``adc_data[7:0]`` and scan-out ``ro_data[7:0]``. In the scan modes ``adc_clk`` and ``ro_clk`` are not defined, and scan-in and scan-out are timed against ``clk`` at the pins with a tester budget of 10 ns in and 10 ns out of the 50 ns shift period. In capture the inputs change 3.0 to 4.5 ns after the ``clk`` edge and the outputs are compared 1.5 ns after the next ``clk`` edge at the pin, which output hold in capture checks at every corner.
 
 The BIST engine runs on ``clk`` and drives all macros' BIST ports at once, with each macro's BIST clock pins on the same ungated net as its functional clock pins. The engine holds the functional and the BIST memory enables low for one cycle on each side of every BIST_EN edge, as the macro's datasheet requires. The start is a level request in the TCK domain, set by Update-DR of BIST_CTRL and cleared by the returned acknowledge or by a TAP reset. In the ``clk`` domain a start is the rising edge of the synchronized request, and both the synchronizer and the edge history reset to 1, so a reset of either side alone cannot produce a start. BIST starts only when the sequencer is idle, and the sequencer refuses a START while BIST runs. Done is set two cycles after the last status change, and only done crosses to TCK through a synchronizer, so the other status bits are a qualified crossing.
 

@@ -85,3 +85,5 @@ slow_driver_buffers,2026-12-27,0a3ba62,useful_skew,-0.337,-0.34,0.023,0,0,,,scra
 wire_repeaters,2026-12-27,0a3ba62,eco,-0.730,-2.47,0.053,0,0,,,scratch: the same with a 0.5 ns slack margin and a buf_8 halfway along wires with over 0.2 ns of delay (25 drivers and 18 repeaters); a repeater before an existing wire buffer added 0.589 ns; not kept
 second_skew_round,2026-12-27,0a3ba62,test_hold,-0.053,-0.05,0.054,0,0,708770,,scratch: one more skew round on the routed result; scratch sign-off failed slack (-0.053 ns on the ln-table decode behind an o21ai_1 with 1.37 ns of slew) and electrical (hold8483/X 391.7 fF) and clocks (459 ps at a bank register's clock pin); power 46.01 mW over the sustained accumulation
 front_end_abort,2026-12-27,642eecb,test_hold,0.106,0.00,0.054,0,0,708864,57.5,run of record: make signoff SIGNOFF_ARGS=--record on stages built in two clones with the build inputs of 642eecb; SIGNOFF OPEN with 28 passed and only the top_layer tool row open; power 45.98 mW over the sustained accumulation; own checks pass except the scan tail distance of chains 3 and 5 (231 and 206 um)
+scan_tail_first_signoff,2026-12-27,805d9b2,test_hold,0.024,0.00,0.052,0,0,,,make signoff SIGNOFF_ARGS=--record from an empty build folder with the scan tails matched within 120 um (stopped once by mistake in 7_eco and resumed); sign-off FAIL and stopped after drc: four macro pins over their slew limit (bank 6 B_BIST_ADDR[0] 0.702 ns of 0.595 from a hold delay cell) and capture-mode output setup -0.200 ns from chain 1's tail to ro_data[1]
+scan_tail_matching,2026-12-27,79d0ac0,test_hold,0.024,0.00,0.030,0,0,718265,57.7,run of record: make signoff SIGNOFF_ARGS=--record on the same build folder with 7_2_test_hold and the GDS built again; SIGNOFF OPEN with 28 passed and only the top_layer tool row open; every own check passes (scan tails 42 to 113 um); power 45.73 mW over the sustained accumulation
