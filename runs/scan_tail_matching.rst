@@ -25,8 +25,8 @@ After global placement, the scan-out buffers of chains 1 to 7 stand within 10 um
 between y = 2,520 and 2,635 um, beside the corrector. Few ``clk`` flops lie
 there, and all are the corrector's. The stitch offered each chain its eight cheapest flops by
 the half-perimeter of the flop's output net with the buffer added. It then gave the tails in
-one pass in order of cost, so that the first chains took the near flops and chains 3 and 5
-were left with the far ones. Within 186 um of chain 3's buffer there are ten candidates.
+one pass over all offers in order of cost, so that the chains with the cheapest offers took
+the near flops and chains 3 and 5 were left with far ones. Within 186 um of chain 3's buffer there are ten candidates.
 
 Change
 ------
@@ -70,8 +70,8 @@ delays and routing.
 First sign-off
 --------------
 
-The sign-off command ran on that layout and failed two items. It was stopped after ``drc``,
-so LVS and the own checks did not run on it::
+The sign-off command ran on that layout and failed two items. It was stopped during LVS,
+so LVS and the own checks have no result on it::
 
     FAIL  electrical   33 of 37 items passed
             fail slew/func/slow_1p08V_125C: 4 pins over; worst u_core/g_bank[6].u_sram/u_macro/B_BIST_ADDR[0] 0.7019 ns (at most 0.5952), ...B_BIST_ADDR[3] 0.6718 ns ...
