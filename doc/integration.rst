@@ -327,7 +327,7 @@ BIST runs March C- on all nine macros at once through their BIST ports. It runs 
      - 1 bit, the scan enable, effective only while ``test_mode`` is 1. Capture-DR loads the scan enable request
    * - 0011
      - BIST_CTRL
-     - 1 bit, Update-DR with 1 requests a start. Capture-DR loads 1 while a request is pending
+     - 1 bit, Update-DR with 1 requests a start. Capture-DR loads 1 while a request is pending or ``rst_n`` is low. Around the edges of ``rst_n`` the value can lag by up to three TCK cycles
    * - 0100
      - BIST_STATUS
      - 12 bits at nine banks, bit 0 shifted out first

@@ -309,7 +309,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 1 bit, the scan enable, effective only while ``test_mode`` = 1. Capture-DR loads the scan enable request
    * - 0011
      - BIST_CTRL
-     - 1 bit, Update-DR with 1 requests a BIST start. Capture-DR loads 1 while a request is pending
+     - 1 bit, Update-DR with 1 requests a BIST start. Capture-DR loads 1 while a request is pending or ``rst_n`` is low. Around the edges of ``rst_n`` the value can lag by up to three TCK cycles
    * - 0100
      - BIST_STATUS
      - number of banks + 3 bits, bit 0 shifted out first
