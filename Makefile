@@ -278,7 +278,7 @@ signoff: $(FINAL_GDS)
 # Continuous integration: model tests, sign-off of the sources, the flow through global placement
 SIGNOFF_CI_OUT = build/signoff/ci
 .PHONY: test test-model test-signoff test-internal
-test: test-model test-signoff test-internal ci-flow
+test: test-model test-antenna-check test-signoff test-internal ci-flow
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model tests/docs

@@ -15,9 +15,10 @@ OPENROAD_PYTHON  = openroad -exit -no_init -python
 CHECK_CHAINS    ?= build/flow/reports/scan_chains.tsv
 
 OWN_CHECKS = check-scan-shift check-scan-final check-final-floorplan check-fourstate \
-             check-bist-netlist check-hold-buffers check-current-density check-tm2 check-clock-slew
+             check-bist-netlist check-hold-buffers check-current-density check-tm2 check-clock-slew \
+             check-antenna
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks test-antenna-check $(OWN_CHECKS)
 
 # Keep each simulation's summary for the hand-off
 check-scan-shift:
@@ -51,6 +52,25 @@ check-tm2:
 
 check-clock-slew:
 	DATABASE=$(CHECK_DATABASE) SPEF_DIR=$(CHECK_SPEF_DIR) openroad -exit -no_init scripts/clock_tree_slew.tcl
+
+# The kit's antenna rules with each driver and diode counted only from the metal that joins it,
+# on the whole GDS with the macros' own wires and gates (about half an hour)
+ANTENNA_THREADS ?= 4
+check-antenna:
+	$(PYTHON) scripts/antenna_strict.py $(CHECK_GDS) --threads $(ANTENNA_THREADS) --out build/checks/antenna
+
+# The same check on two small layouts: it must pass the good one and fail the bad one
+test-antenna-check:
+	@mkdir -p build/checks/antenna_case
+	$(KLAYOUT_PYTHON) tests/antenna_case.py build/checks/antenna_case
+	$(PYTHON) scripts/antenna_strict.py build/checks/antenna_case/good.gds --top antenna_case \
+	  --threads 2 --out build/checks/antenna_case/good
+	@if $(PYTHON) scripts/antenna_strict.py build/checks/antenna_case/bad.gds --top antenna_case \
+	  --threads 2 --out build/checks/antenna_case/bad; then \
+	  echo "test-antenna-check: the check passed the bad layout"; exit 1; fi
+	@grep -q "^2 gates with" build/checks/antenna_case/bad/report.txt \
+	  || { echo "test-antenna-check: the check did not find both gates of the bad layout"; exit 1; }
+	@echo "test-antenna-check: passed the good layout and failed both gates of the bad one"
 
 # Run every check, then fail if any of them failed
 own-checks:
