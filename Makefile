@@ -89,19 +89,19 @@ $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_2_detail_place.odb flow/4_1_cts.tcl 
   $(TIMING_COMMON),4_1_cts,CTS_BUF_DISTANCE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call stage,4_2_test_hold,$(FLOW_BUILD)/4_1_cts.odb flow/4_2_test_hold.tcl \
   $(TIMING_COMMON),4_2_test_hold,ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
-$(eval $(call stage,5_0_clock_balance,$(FLOW_BUILD)/4_2_test_hold.odb flow/5_0_clock_balance.tcl \
+$(eval $(call stage,5_0_clock_balance,$(FLOW_BUILD)/4_2_test_hold.odb flow/5_0_clock_balance.tcl flow/macro_diodes.tcl \
   $(TIMING_COMMON),5_0_clock_balance,DONT_USE_CELLS))
-$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/5_0_clock_balance.odb flow/5_1_global_route.tcl \
+$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/5_0_clock_balance.odb flow/5_1_global_route.tcl flow/macro_diodes.tcl \
   $(TIMING_COMMON),5_1_global_route,ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call stage,5_2_detail_route,$(FLOW_BUILD)/5_1_global_route.odb flow/5_2_detail_route.tcl \
   $(FLOW_COMMON),5_2_detail_route))
 $(eval $(call stage,5_3_fill,$(FLOW_BUILD)/5_2_detail_route.odb flow/5_3_fill.tcl $(FLOW_COMMON),5_3_fill,FILL_CELLS))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/5_3_fill.odb flow/6_final.tcl $(TIMING_COMMON),6_final,FILL_CELLS))
-$(eval $(call stage,7_eco,$(FLOW_BUILD)/6_final.odb flow/7_eco.tcl flow/eco.tcl $(TIMING_COMMON),7_eco,\
+$(eval $(call stage,7_eco,$(FLOW_BUILD)/6_final.odb flow/7_eco.tcl flow/eco.tcl flow/macro_diodes.tcl $(TIMING_COMMON),7_eco,\
   HOLD_SLACK_MARGIN FILL_CELLS))
-$(eval $(call stage,7_1_useful_skew,$(FLOW_BUILD)/7_eco.odb flow/7_1_useful_skew.tcl flow/eco.tcl flow/corner_parasitics.tcl \
+$(eval $(call stage,7_1_useful_skew,$(FLOW_BUILD)/7_eco.odb flow/7_1_useful_skew.tcl flow/eco.tcl flow/macro_diodes.tcl flow/corner_parasitics.tcl \
   $(TIMING_COMMON),7_1_useful_skew,FILL_CELLS))
-$(eval $(call stage,7_2_test_hold,$(FLOW_BUILD)/7_1_useful_skew.odb flow/7_2_test_hold.tcl flow/eco.tcl flow/corner_parasitics.tcl \
+$(eval $(call stage,7_2_test_hold,$(FLOW_BUILD)/7_1_useful_skew.odb flow/7_2_test_hold.tcl flow/eco.tcl flow/macro_diodes.tcl flow/corner_parasitics.tcl \
   $(TIMING_COMMON),7_2_test_hold,FILL_CELLS))
 cts:          $(FLOW_BUILD)/4_1_cts.odb
 test_hold:    $(FLOW_BUILD)/4_2_test_hold.odb

@@ -286,6 +286,8 @@ For 6, 7, 8 or 10 banks the same script places strips of two from the macros tha
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so every west-to-east bus runs in a channel or around the strips.
 
+Each macro input has an antenna diode (``sg13g2_antennanp``) beside its pin, and so has each gate that a macro output drives. The router's antenna check takes a macro pin's gate and metal areas from the macro's LEF, and sees none of the wires and gates inside the macro. In the GDS those join the pin on their own layers, and a driver or diode protects a gate only from the layer that joins it, so a net into a macro can break the kit's antenna rule while the router's check passes. The macro's own Metal2 alone gives a ratio of up to 82 against the limit of 200 (``A_ADDR[7]``: 16.38 um2 of metal over 0.20 um2 of gate in the LEF). Before the first global route, the diode of each pin takes the free row site nearest to its pin in the four rows past the macro's 10 um halo and is fixed there, and the legalizer moves the logic cells that it covers. The diodes of the gates are legalized beside them. A later repair that moves a pin or gate onto a new net takes its diode along, and the flow stops if a pin or gate has no diode within 40 um. The project's antenna check (``scripts/antenna_strict.py``) runs the kit's antenna rules on the whole GDS, macros included, with each driver and diode counted only from the metal that joins it.
+
 Power
 -----
 

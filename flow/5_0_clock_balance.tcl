@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/scenes.tcl
+source flow/macro_diodes.tcl
 open_design 4_2_test_hold
 set ::clock_tree_built 1
 define_scenes
@@ -13,6 +14,11 @@ set congestion_report $::env(FLOW_BUILD)/reports/5_0_clock_balance.congestion.rp
 if {[info exists ::env(ROUTE_MARGIN)] && $::env(ROUTE_MARGIN)} {
   source flow/route_margin.tcl
 }
+
+# Put a diode beside each macro input and each gate that a macro drives, before any route
+add_macro_diodes 5_0_clock_balance 1
+legalize
+report_macro_diodes 5_0_macro_diodes
 
 # Route the nets
 pin_access
@@ -33,6 +39,7 @@ set reroute {
 }
 balance_clock_trees grt_balance $reroute
 align_readout_clocks grt_readout $reroute
+add_macro_diodes 5_0_clock_balance
 legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 report_clock_skew -setup
@@ -45,6 +52,7 @@ protect_cells 0
 global_connect
 protect_cells 1
 
+report_macro_diodes 5_0_clock_balance
 estimate_parasitics -global_routing
 report_scenes 5_0_clock_balance
 

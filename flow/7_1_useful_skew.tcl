@@ -115,6 +115,33 @@ proc remove_leaf_delay {buffer} {
   odb::dbNet_destroy $output
 }
 
+# Shorten the delay cells on failing setup paths
+# An earlier hold repair can leave a delay cell on a path whose hold no longer needs it, since
+# the later stages move the clock leaves. Each dlygate4sd3_1 or dlygate4sd2_1 whose output
+# misses setup and keeps more than 0.25 ns of hold gets the next shorter delay cell. The hold
+# repair that follows mends any hold that this costs.
+proc shorten_delay_cells {} {
+  set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $shorter $master]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/X"]
+    if {$pin eq ""} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $setup] && [string is double -strict $hold] && $setup < 0.0 && $hold > 0.25} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $shorter $master]]
+      incr count
+    }
+  }
+  puts "\[flow\] $::stage: $count delay cells on failing setup paths shortened"
+}
+
 # Time the repaired layout with each corner's capacitance
 read_corner_parasitics [repair_stage_extraction]
 lassign [remaining ${stage}_before] setup_before hold_before
@@ -247,7 +274,8 @@ for {set step 0} {$step < 8} {incr step} {
   delay_loads [[$toggle findITerm CLK] getNet] [list [$toggle findITerm CLK]] $fine readout_toggle_delay_$step
 }
 
-# Repair what is left by sizing and pin swaps, then hold
+# Repair what is left by shorter delay cells, sizing and pin swaps, then hold
+shorten_delay_cells
 protect_cells 1
 set_placement_padding -global -left 1 -right 1
 repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_gate_cloning \
@@ -272,8 +300,8 @@ lassign [remaining ${stage}_after] setup hold
 # front-end fix a product register that met the target on the estimate missed setup by 0.337 ns
 # once routed, and after a second round a log-table register missed by 0.054 ns behind an
 # o21ai_1 that drove its wire with 1.37 ns of slew. While setup fails, up to two more rounds
-# buffer the slow drivers of failing paths, skew the leaves again on the new extraction and
-# route the changes.
+# buffer the slow drivers of failing paths, skew the leaves again on the new extraction, shorten
+# the delay cells on failing paths and route the changes.
 for {set pass 1} {$pass <= 2 && $setup < 0.0} {incr pass} {
   remove_fillers
   set cells_before [cell_state]
@@ -281,6 +309,7 @@ for {set pass 1} {$pass <= 2 && $setup < 0.0} {incr pass} {
   global_route -start_incremental
   buffer_slow_drivers $stage
   puts "\[flow\] $stage: [skew_leaves [expr {16 * $pass}]] more leaf delays on the routed layout"
+  shorten_delay_cells
   set_placement_padding -global -left 1 -right 1
   repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose

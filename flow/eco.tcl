@@ -1,5 +1,7 @@
 # Procedures of the engineering-change stages on the routed layout
 
+source flow/macro_diodes.tcl
+
 # Keep an earlier stage's database and views as this stage's result
 # The copy gets the current time, so that make sees the stage as built.
 proc keep_earlier_views {earlier stage views} {
@@ -60,11 +62,13 @@ proc net_state {} {
   return $state
 }
 
-# Legalize the new and changed cells, route the nets that they touch and fill the rows again
+# Add the diodes that moved macro pins need, legalize the new and changed cells, route the nets
+# that they touch and fill the rows again
 # Every unchanged cell is locked during legalization, so that its wires stay valid. The wires
 # come off every net whose cells or pins changed, and only those nets are routed again.
 proc route_changes {stage cells_before nets_before} {
   set block [ord::get_db_block]
+  add_macro_diodes $stage
   set reports $::env(FLOW_BUILD)/reports
   set locked {}
   foreach inst [$block getInsts] {
@@ -129,6 +133,7 @@ proc route_changes {stage cells_before nets_before} {
   }
   set_thread_count $::env(NUM_CORES)
   check_antennas -report_file $reports/$stage.antennas.rpt
+  report_macro_diodes $stage
 
   filler_placement $::env(FILL_CELLS)
   protect_cells 0
