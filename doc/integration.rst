@@ -90,7 +90,7 @@ The pinout, with every pad's number, net, cell and bond-pad position, is ``doc/p
 Power and IR drop
 -----------------
 
-The figures below are those of the run of record at commit 79d0ac0 (``runs/scan_tail_matching.rst``). Sign-off computes power in the ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from the testbench's workload run (``+test=workload``) on the final netlist, taken over its sustained accumulation at the highest arrival rate that the front end produces, from the launch of the first record's first word to the launch of the end-of-accumulation marker (89,050 to 273,370 ns of the run). Loads are the SDC's 5 pF on every output, and the parasitics are extracted from the layout.
+The figures below are those of the run of record at commit d287aa2 (``runs/macro_diodes.rst``). Sign-off computes power in the ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from the testbench's workload run (``+test=workload``) on the final netlist, taken over its sustained accumulation at the highest arrival rate that the front end produces, from the launch of the first record's first word to the launch of the end-of-accumulation marker (89,050 to 273,370 ns of the run). Loads are the SDC's 5 pF on every output, and the parasitics are extracted from the layout.
 
 .. list-table::
    :header-rows: 1
@@ -99,22 +99,22 @@ The figures below are those of the run of record at commit 79d0ac0 (``runs/scan_
      - Value
      - Run
    * - Power at the workload
-     - 45.73 mW
-     - ``runs/scan_tail_matching.rst``
+     - 45.80 mW
+     - ``runs/macro_diodes.rst``
    * - Static IR drop, limit 1.6% per rail at that power
      - passes on both rails
-     - ``runs/scan_tail_matching.rst``
+     - ``runs/macro_diodes.rst``
    * - Static IR drop on ``VDD``
-     - 3.78 mV (0.31%)
-     - ``runs/scan_tail_matching.rst``
+     - 3.61 mV (0.30%)
+     - ``runs/macro_diodes.rst``
    * - Static IR drop on ``VSS``
-     - 3.84 mV (0.32%)
-     - ``runs/scan_tail_matching.rst``
+     - 3.56 mV (0.30%)
+     - ``runs/macro_diodes.rst``
    * - Current density at 1.25 times the load
-     - 43.0% of the LEF limit at worst (a ``VSS`` Metal1 rail), 33.2% on ``VDD``
-     - ``runs/scan_tail_matching.rst``
+     - 46.1% of the LEF limit at worst (a ``VSS`` Metal1 rail), 34.1% on ``VDD``
+     - ``runs/macro_diodes.rst``
 
-Of the 45.73 mW, the clock trees take 20.96 mW, the pads 3.72 mW and the macros 4.87 mW. The limit of 1.6% at the workload's power is the requirement of 2% at 1.25 times that power, because static drop is linear in current. The drop leaves out the pads' own current.
+Of the 45.80 mW, the clock trees take 21.06 mW, the pads 3.72 mW and the macros 4.87 mW. The limit of 1.6% at the workload's power is the requirement of 2% at 1.25 times that power, because static drop is linear in current. The drop leaves out the pads' own current.
 
 The nine macros enter these figures through the kit's own views of RM_IHPSG13_2P_1024x32_c2_bm_bist. Their power comes from the kit's Liberty of the typical corner, and the grid reaches them at the Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``) of the kit's LEF abstract. The drop inside a macro is therefore not part of the IR figures, so treat the IR drop at the macros as an estimate. The SRAM timing does not rest on a typical-only model, because the kit gives the macro's Liberty at the slow, typical and fast corners. The kit's fast view of the macro is characterized at -55 C, while the cells and pads are timed at -40 C in the fast corner, so hold at the macro pins in that corner rests on the colder view.
 
@@ -198,9 +198,9 @@ The FPGA samples the readout bus on the rising edge of ``ro_clk``. The words cha
 
 The SPI lines are oversampled by ``clk``. Keep ``spi_sclk`` high and low for at least 45 ns each (10 MHz at most), keep ``spi_cs_n`` high for at least 100 ns between frames, and change ``spi_mosi`` on the falling edge of ``spi_sclk``. In a read, SCLK must stay low longer than 45 ns, because ``spi_miso`` changes up to 41.9 ns after the falling edge. The frame format, the ``spi_miso`` timing and the chip-select setup and hold are in the interface (SPI register port). TDO changes on the falling edge of ``tck``, and the testbench changes TMS and TDI on the falling edge too.
 
-``spi_miso`` and ``irq`` use 4 mA pads, which spend most of their 8 ns bound driving the board's 5 pF. In the run of record the worst setup path of the scan shift mode at the slow corner is the one to ``irq``, which meets the bound by 1.057 ns (``runs/scan_tail_matching.rst``).
+``spi_miso`` and ``irq`` use 4 mA pads, which spend most of their 8 ns bound driving the board's 5 pF. In the run of record the worst setup path of the scan shift mode at the slow corner is the one to ``irq``, which meets the bound by 0.896 ns (``runs/macro_diodes.rst``).
 
-The run of record met setup, recovery and output setup in every mode and corner, with the readout bus against ``ro_clk`` and the capture-mode strobe at the readout pins. Its worst slacks are +0.024 ns of setup and +0.030 ns of hold, and it passes the port skew limit in every mode (``runs/scan_tail_matching.rst``, ``README.md``).
+The run of record met setup, recovery and output setup in every mode and corner, with the readout bus against ``ro_clk`` and the capture-mode strobe at the readout pins. Its worst slacks are +0.064 ns of setup and +0.050 ns of hold, and it passes the port skew limit in every mode (``runs/macro_diodes.rst``, ``README.md``).
 
 The scan modes have their own tester budgets, which are given under production test.
 
@@ -266,16 +266,16 @@ Full scan runs in eight chains. Chain ``k`` takes its scan-in from ``adc_data[k]
      - Run
    * - Chains
      - 8
-     - ``runs/scan_tail_matching.rst``
+     - ``runs/macro_diodes.rst``
    * - Flops per chain
      - 460 to 461
-     - ``runs/scan_tail_matching.rst``
+     - ``runs/macro_diodes.rst``
    * - Lockup latches
      - 4, where a chain passes between the ``clk`` and ADC-domain trees
-     - ``runs/scan_tail_matching.rst``
+     - ``runs/macro_diodes.rst``
    * - Shift simulation of the final netlist
      - every chain returns its pattern after exactly as many shift cycles as it has flops
-     - ``runs/scan_tail_matching.rst``
+     - ``runs/macro_diodes.rst``
 
 1. Set ``test_mode`` to 1. The ADC-domain logic then runs from ``clk``, the reset synchronizers pass ``rst_n`` straight through, and the clock gates are held open while the scan enable is set.
 2. Release ``trst_n`` before you load the SCAN instruction, and keep it high until ``test_mode`` falls, because in test mode it reaches the TAP registers directly.
@@ -396,15 +396,16 @@ Hand-off views
    * - Simulation reports
      - the BIST and scan shift simulations of the final netlist
 
-To rebuild the database behind these views, run ``make signoff`` with an empty build folder. It rebuilds every stage from synthesis to the GDS, runs the sign-off command on the layout and then the project's own checks, and fails if either fails. ``make handoff`` takes the parasitics and the simulation reports from that run, so run ``make signoff`` first. The release run ran that way in a fresh clone and took 2 hours 18 minutes to the GDS and 58 minutes of sign-off (``runs/release_1_0.rst``). The run of record was built from an empty build folder, with one stop in ``7_eco`` and its last routed stage built again after a first sign-off failed, and its sign-off took 38 minutes (``runs/scan_tail_matching.rst``). You need the tools listed in ``README.md`` (Running it).
+To rebuild the database behind these views, run ``make signoff`` with an empty build folder. It rebuilds every stage from synthesis to the GDS, runs the sign-off command on the layout and then the project's own checks, and fails if either fails. ``make handoff`` takes the parasitics and the simulation reports from that run, so run ``make signoff`` first. The release run ran that way in a fresh clone and took 2 hours 18 minutes to the GDS and 58 minutes of sign-off (``runs/release_1_0.rst``). The run of record was built from an empty build folder with three stops, each resumed from the stage that changed, and its sign-off took 39 minutes (``runs/macro_diodes.rst``). You need the tools listed in ``README.md`` (Running it).
 
 Open items and estimates
 ------------------------
 
-The design is not signed off. Sign-off of the run of record ends ``SIGNOFF OPEN`` with 28 checks passed and one item open, the routing check's ``top_layer`` row (``runs/scan_tail_matching.rst``). That row is a fault of the command. Each signal pad's bond pad is a kit cell (bondpad_70x70) on TopMetal2 at the outer edge of its pad cell, and the command counts all 58 as signals above Metal5. The project's floorplan check (``scripts/check_floorplan.py``, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
+The design is not signed off. Sign-off of the run of record ends ``SIGNOFF OPEN`` with 28 checks passed and one item open, the routing check's ``top_layer`` row (``runs/macro_diodes.rst``). That row is a fault of the command. Each signal pad's bond pad is a kit cell (bondpad_70x70) on TopMetal2 at the outer edge of its pad cell, and the command counts all 58 as signals above Metal5. The project's floorplan check (``scripts/check_floorplan.py``, layers section) stands in for it by holding every routed signal wire to Metal2 to Metal5.
 
-The following were not run on this layout or rest on an estimate.
+The following were not run on this layout, rest on an estimate or miss a target.
 
+* The project's strict antenna check (``make check-antenna``), which counts each driver and diode only from the metal that joins it, fails on one net: the four sample-FIFO cells driven from the delay cell behind the ``adc_data[22]`` pad reach 202 and 200 on Metal2 against the kit's limit of 200. The router's and sign-off's antenna checks pass it. Each SRAM input and each gate that an SRAM drives has a diode beside it, and no net into or out of an SRAM is over the limit (``runs/macro_diodes.rst``).
 * The kit's maximal-rule and latch-up DRC decks have no result. In a run of their own on the layout of release 1.0, the other four extra-rule decks found nothing and those two were stopped after about 145 minutes (``runs/release_1_0.rst``). Sign-off leaves the six extra-rule decks out for a design of over 10,000 cells, as at a release, and runs the main and density rules, which pass.
 * The back-end deck marks the recommended 7 um metal exit at every pad (Pad.fR). Sign-off notes it for the kit's bond pad against its I/O cell and does not count it.
 * The IR drop inside the macros is not modelled, because sign-off sees them through the kit's LEF abstract. Treat the IR figures at the macros as an estimate.
@@ -412,5 +413,5 @@ The following were not run on this layout or rest on an estimate.
 * The clock-slew check had no limit to measure and reads N/A.
 * The test-mode repair before routing (``4_2_test_hold``) still repairs setup with the scan enable free. With the enable held there, a scratch run's setup at global route went from -0.470 to -1.516 ns, which has not been diagnosed. Sign-off times the test modes with the enable held, and they pass.
 * Only the shift of the scan chains was simulated. The hand-off holds no capture patterns and no fault coverage.
-* The margins at sign-off are thin, +0.024 ns of setup and +0.030 ns of hold. The worst paths of each mode are in ``runs/scan_tail_matching.rst``, and the next step on the setup path in ``runs/clean_rebuild_43a5ac6.rst``.
-* ``irq`` keeps 1.057 ns against its 8 ns bound in scan shift. Placing its register beside its pad would give margin, and so would a 16 mA pad, which changes the pinout and needs the board's agreement.
+* The margins at sign-off are thin, +0.064 ns of setup and +0.050 ns of hold. The worst paths of each mode are in ``runs/macro_diodes.rst``, and the next step on the setup path in ``runs/clean_rebuild_43a5ac6.rst``.
+* ``irq`` keeps 0.896 ns against its 8 ns bound in scan shift. Placing its register beside its pad would give margin, and so would a 16 mA pad, which changes the pinout and needs the board's agreement.

@@ -293,7 +293,7 @@ Power
 
 The core ring and mesh use TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the six VDD and six VSS pads. Metal5 straps cross each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes and join TopMetal1. Cell rails on Metal1 join the mesh through via stacks. TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour over 50 um (the kit's TM2.bR), rings included. No decap cells are used, because they break M1.b.
 
-The power workload is the bench's sustained run at the highest arrival rate that the front end produces. Sign-off takes its activity from the launch of the first record's first word to the launch of the end-of-accumulation marker, so the readout and the later short accumulations of the run do not dilute it. Static drop is linear in current, so the requirement of 2% drop per rail at 1.25 times that power equals 2% / 1.25 = 1.6% at that power, which is the limit in sign-off. Current density is checked at 1.25 times the load against 70% of the technology LEF's DCCURRENTDENSITY by the project's own script. In the run of record (``runs/scan_tail_matching.rst``) the power at that load is 45.73 mW, the static drop 3.78 mV (0.31%) on VDD and 3.84 mV (0.32%) on VSS, and the current density at 1.25 times the load 43.0% of the limit at worst, so every target is met.
+The power workload is the bench's sustained run at the highest arrival rate that the front end produces. Sign-off takes its activity from the launch of the first record's first word to the launch of the end-of-accumulation marker, so the readout and the later short accumulations of the run do not dilute it. Static drop is linear in current, so the requirement of 2% drop per rail at 1.25 times that power equals 2% / 1.25 = 1.6% at that power, which is the limit in sign-off. Current density is checked at 1.25 times the load against 70% of the technology LEF's DCCURRENTDENSITY by the project's own script. In the run of record (``runs/macro_diodes.rst``) the power at that load is 45.80 mW, the static drop 3.61 mV (0.30%) on VDD and 3.56 mV (0.30%) on VSS, and the current density at 1.25 times the load 46.1% of the limit at worst, so every target is met.
 
 Test
 ----

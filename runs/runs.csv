@@ -87,3 +87,8 @@ second_skew_round,2026-12-27,0a3ba62,test_hold,-0.053,-0.05,0.054,0,0,708770,,sc
 front_end_abort,2026-12-27,642eecb,test_hold,0.106,0.00,0.054,0,0,708864,57.5,run of record: make signoff SIGNOFF_ARGS=--record on stages built in two clones with the build inputs of 642eecb; SIGNOFF OPEN with 28 passed and only the top_layer tool row open; power 45.98 mW over the sustained accumulation; own checks pass except the scan tail distance of chains 3 and 5 (231 and 206 um)
 scan_tail_first_signoff,2026-12-27,805d9b2,test_hold,0.024,0.00,0.052,0,0,,,make signoff SIGNOFF_ARGS=--record from an empty build folder with the scan tails matched within 120 um (stopped once by mistake in 7_eco and resumed); sign-off FAIL and stopped after drc: four macro pins over their slew limit (bank 6 B_BIST_ADDR[0] 0.702 ns of 0.595 from a hold delay cell) and capture-mode output setup -0.200 ns from chain 1's tail to ro_data[1]
 scan_tail_matching,2026-12-27,79d0ac0,test_hold,0.024,0.00,0.030,0,0,718265,57.7,run of record: make signoff SIGNOFF_ARGS=--record on the same build folder with 7_2_test_hold and the GDS built again; SIGNOFF OPEN with 28 passed and only the top_layer tool row open; every own check passes (scan tails 42 to 113 um); power 45.73 mW over the sustained accumulation
+antenna_before_diodes,2026-12-28,56f4fa2,test_hold,,,,,,,,make gds at 56f4fa2 (stages to 4_2_test_hold shared with the run below) and scripts/antenna_strict.py on its GDS: two nets into SRAM pins over the limit of 200 (bank 6 A_BIST_ADDR[0] 228 on Metal2; bank 0 A_BIST_ADDR[5] 221 on Metal4)
+macro_diodes_reserve,2026-12-28,d287aa2,clock_balance,,,,,,,,first 5_0_clock_balance with the macro diodes left to the legalizer: stopped on its own report with 589 pins or gates without a diode within 40 um (farthest 75.6 um)
+macro_diodes_congestion,2026-12-28,d287aa2,global_route,,,,4,,,,5_1_global_route: incremental route after the hold repair left 4 overflow on Metal5 at the west mouth of the gap; the full route then had none; the stage then failed check_placement on the padding of 1648 fixed diodes
+macro_diodes_setup,2026-12-28,d287aa2,useful_skew,-0.154,-0.15,0.050,0,0,,,7_1_useful_skew without the shortened delay cells: saturate register 0.154 ns short through two dlygate4sd3_1 with 0.40 and 0.51 ns of hold to spare
+macro_diodes,2026-12-28,d287aa2,test_hold,0.064,0.00,0.050,0,0,735554,58.0,run of record: rebuilt from empty with a diode beside each SRAM input and each gate that an SRAM drives; signoff --record OPEN with 28 passed and only the top_layer tool row open; own checks pass but check-antenna (one sample-FIFO net at 202 on Metal2 against 200); power 45.80 mW
